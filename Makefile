@@ -162,7 +162,11 @@ xprop:
 # the project's own checks. Failures listed in signoff/pending leave a
 # level OPEN rather than failed.
 .PHONY: signoff readme-image
-signoff: views-slice views-elig gds-top
+# The top's make rules read the partitions' views when make starts, so the
+# top is made by a second make once the views exist.
+signoff:
+	$(MAKE) views-slice views-elig
+	$(MAKE) gds-top final-timing-top views-top final-image-top
 	signoff run signoff/ats_slice.toml --out $(BUILD)/signoff/ats_slice -j $(THREADS)
 	signoff run signoff/ats_elig.toml --out $(BUILD)/signoff/ats_elig -j $(THREADS)
 	signoff run signoff/ats_top.toml --out $(BUILD)/signoff/ats_top -j $(THREADS)

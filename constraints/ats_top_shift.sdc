@@ -28,7 +28,11 @@ if {[llength $typical_only]} {
 }
 
 # ------------------------------------------------------------ boundary
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Sessions that write timing views set boundary_drive to 0, so that the
+# driving cell stays out of every arc of the model
+if {![info exists boundary_drive] || $boundary_drive} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # Budgets count from the mean clock arrival at the top's registers.

@@ -108,7 +108,10 @@ module ats_heap_stage #(
   logic [ITEM_W-1:0] picked_item;
 
   assign pick_right        = right_used & (~left_used | right_first);
-  assign child_before_item = pick_right ? right_before_item : left_before_item;
+  // Written as AND-OR rather than a mux, because synthesis would otherwise
+  // share one subtractor between the two child compares behind the pick
+  // select, which puts the two compares in series on the removal path
+  assign child_before_item = (pick_right & right_before_item) | (~pick_right & left_before_item);
   assign promote           = (left_used | right_used) & (~carry | child_before_item);
   assign picked_item       = pick_right ? right_item : left_item;
 

@@ -16,3 +16,5 @@ cts_1,ats_elig,8_cts,0.0054,0.000,0.0100,n/a,n/a,,,clock_tree_and_route.rst
 grt_1,ats_elig,9_global_route,0.0052,0.000,0.0100,0,n/a,,,clock_tree_and_route.rst
 top_place_4,ats_top,3_3_detail_place,0.0159,0.000,,n/a,n/a,,,ats_top_clock_tree.rst
 top_cts_2,ats_top,4_2_cts_repair,0.0067,0.000,-0.0906,n/a,n/a,,,ats_top_clock_tree.rst
+func_3,ats_top,function,,,,,,,,slice_compare_sharing.rst
+place_4,ats_slice,7_detail_place,0.0740,0.000,0.0090,n/a,n/a,4830,0.524,slice_compare_sharing.rst

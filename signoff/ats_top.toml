@@ -39,13 +39,13 @@ model = ["sram/fakeregfile_32x46.v"]
 name = "ats_slice"
 lef = "build/ats_slice/views/ats_slice.lef"
 lib = { slow = "build/ats_slice/views/ats_slice_slow.lib", typical = "build/ats_slice/views/ats_slice_typical.lib", fast = "build/ats_slice/views/ats_slice_fast.lib" }
-gds = "build/ats_slice/6_final.gds"
+gds = "build/ats_slice/11_final.gds"
 
 [[macro]]
 name = "ats_elig"
 lef = "build/ats_elig/views/ats_elig.lef"
 lib = { slow = "build/ats_elig/views/ats_elig_slow.lib", typical = "build/ats_elig/views/ats_elig_typical.lib", fast = "build/ats_elig/views/ats_elig_fast.lib" }
-gds = "build/ats_elig/6_final.gds"
+gds = "build/ats_elig/11_final.gds"
 
 # Port entries for the modes that the specification's budgets leave out.
 # Scan ports in func take the south budget, and functional ports in shift

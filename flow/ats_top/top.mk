@@ -112,8 +112,8 @@ TOP_KIT_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 TOP_KIT_GDS     = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
-TOP_BLOCK_GDS   = $(wildcard $(CURDIR)/build/ats_slice/6_final.gds $(CURDIR)/build/ats_elig/6_final.gds)
-TOP_EMPTY_CELLS = $(if $(filter %ats_slice/6_final.gds,$(TOP_BLOCK_GDS)),,ats_slice|)$(if $(filter %ats_elig/6_final.gds,$(TOP_BLOCK_GDS)),,ats_elig|)fake.*
+TOP_BLOCK_GDS   = $(wildcard $(CURDIR)/build/ats_slice/11_final.gds $(CURDIR)/build/ats_elig/11_final.gds)
+TOP_EMPTY_CELLS = $(if $(filter %ats_slice/11_final.gds,$(TOP_BLOCK_GDS)),,ats_slice|)$(if $(filter %ats_elig/11_final.gds,$(TOP_BLOCK_GDS)),,ats_elig|)fake.*
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -141,3 +141,16 @@ gds-top: $(TOP_BUILD)/6_final.gds
 final-timing-top: $(TOP_BUILD)/reports/6_final_func.rpt $(TOP_BUILD)/reports/6_final_shift.rpt
 final-image-top: $(TOP_BUILD)/ats_top_routed.png
 .PHONY: cts-top route-top gds-top final-timing-top final-image-top
+
+# ------------------------------------------------------------ hand-off views
+# One openroad session a corner, from the routed database and its SPEF
+$(TOP_BUILD)/views/ats_top_fast.lib: $(TOP_BUILD)/reports/6_final_func.rpt $(TOP_FLOW)/views.tcl \
+    $(CURDIR)/constraints/ats_top_func.sdc $(CURDIR)/constraints/ats_top_shift.sdc
+	@mkdir -p $(TOP_BUILD)/views
+	for corner in slow typical fast; do \
+	  $(TOP_ENV) CORNER=$$corner openroad -no_init -exit $(TOP_FLOW)/views.tcl \
+	    > $(TOP_BUILD)/logs/7_views_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+
+views-top: $(TOP_BUILD)/views/ats_top_fast.lib
+.PHONY: views-top

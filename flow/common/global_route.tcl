@@ -21,7 +21,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/9_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+# Setup repair on routed parasitics goes for the worst path only: over every
+# violating endpoint of the slice (3,865) it had not finished its first pass
+# after 50 minutes
+repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 0
 # The buffer cap keeps hold buffers under a tenth of the cell area. Reaching
 # it stops repair with an error, and the misses are reported below.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {

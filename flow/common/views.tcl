@@ -21,6 +21,9 @@ if {[file exists $spef]} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $view_dir/$level.v
+  foreach sdc [glob constraints/${level}_*.sdc constraints/ats_partition.sdc] {
+    file copy -force $sdc $view_dir
+  }
 }
 if {[file exists $spef]} {
   file copy -force $spef $view_dir/${level}_$corner.spef
