@@ -498,3 +498,14 @@ levels shows the result.
 Flops and clock buffers start from LVT, with RVT and SLVT as repair
 choices. SLVT stays at or below 32% of cells, and hold buffers at or below
 10% of cell area.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 2a15b34, on which the first full pass of every
+level to GDS is made. That commit writes one heap-stage compare select as AND-OR,
+because synthesis otherwise shared one subtractor between the two child
+compares and put them in series on the slice's removal path. Any later RTL
+change must give, in its commit message, the report, review item or failing
+test that calls for it. Coverage of lines and branches over all bench runs
+must stay at or above 90%, and is checked in CI.
