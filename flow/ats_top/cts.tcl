@@ -3,6 +3,8 @@
 # ============================================================================
 
 source $::env(TOP_FLOW)/common.tcl
+source $::env(TOP_FLOW)/clock_arrivals.tcl
+source $::env(TOP_FLOW)/clock_balance.tcl
 read_db $build/3_3_detail_place.odb
 read_corner_libraries
 read_sdc $::env(TOP_SDC)
@@ -10,12 +12,10 @@ set_parasitics
 set_repair_cells
 
 # ------------------------------------------------------------ partition drivers
-# Each partition clock pin gets its own BUFx24 beside the pin.  The drivers
+# Each partition clock pin gets its own BUFx24 beside the pin. The drivers
 # are cut from clk while the tree is built, so that the tree builder sees
-# only the top's registers and clock gates and balances the gated branches.
-# A placed view's clock pin is the partition's whole unbuffered clock net
-# (628 to 728 fF) with an insertion delay of 337 to 1,316 ps, which no leaf
-# buffer can drive and which would push the top's registers past 595 ps.
+# only the top's registers and clock gates, and are joined to a trunk of
+# their own afterwards.
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set partitions {u_elig u_slice0 u_slice1 u_slice2 u_slice3}
@@ -33,6 +33,16 @@ foreach partition $partitions {
   }
   [[dict get $drivers $partition] findITerm A] disconnect
 }
+
+# ------------------------------------------------------------ clock gates
+# ICGx1 drives its branch root through up to 60 um of wire and took 50 to
+# 65 ps on the late branches. ICGx4 has the same clock pin and 17% more
+# area.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  }
+}
 detailed_placement
 
 # ------------------------------------------------------------ tree
@@ -42,29 +52,72 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -dont_use_dummy_load
-
-# ------------------------------------------------------------ trunk
-# The partition drivers hang on the output of the first buffer after the
-# clk port, the trunk that every branch shares.  The partition pins are
-# then early against the top's registers by the depth of the register
-# tree, which stands for the partitions' own insertion delay.
-set root_net [[[$block findBTerm clk] getNet] getName]
-set root_buffer ""
-foreach iterm [[$block findNet $root_net] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root_buffer [$iterm getInst]
-  }
-}
-set trunk [[$root_buffer findITerm Y] getNet]
-puts "cts: partition drivers on [$trunk getName], after [$root_buffer getName]"
-foreach partition $partitions {
-  [[dict get $drivers $partition] findITerm A] connect $trunk
-}
-repair_clock_nets
-detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts "cts: tree as built"
+report_clock_groups slow
+
+# ------------------------------------------------------------ partition trunk
+# One BUFx24 where the clock channel from the port meets the middle
+# channel feeds the five partition drivers. A partition's registers sit
+# at its pin arrival plus the insertion of its view, so each pin is
+# padded up to the register target less that insertion.
+set root_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set middle_y [expr {([[[$block findInst u_slice0] getBBox] yMin] + [[[$block findInst u_slice2] getBBox] yMax]) / 2}]
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] partition_clock_trunk]
+set trunk_net [odb::dbNet_create $block partition_clock_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $root_net
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation $port_x $middle_y
+$trunk setPlacementStatus PLACED
+dict for {partition driver} $drivers {
+  [$driver findITerm A] connect $trunk_net
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# ------------------------------------------------------------ leaf balance
+# The latest leaf sets the target. Clock gates are padded first, then
+# every leaf, with BUFx4 stages of about 20 ps.
+set pad_master BUFx4_ASAP7_75t_L
+set target 0.0
+dict for {name entry} [clock_leaves slow] {
+  set target [expr {max($target, [lindex $entry 1])}]
+}
+set gate_pads [pad_clock_gates $target $pad_master slow]
+set leaf_pads [pad_clock_leaves $target $pad_master slow]
+puts [format "cts: leaf target %.1f ps, %d gate pads, %d leaf pads" $target $gate_pads $leaf_pads]
+
+set insertions [dict create]
+foreach library $::env(TOP_BLOCK_LIBS) {
+  set cell [string map {_slow.lib ""} [file tail $library]]
+  lassign [view_insertion $library] early late
+  foreach partition $partitions {
+    if {[[[$block findInst $partition] getMaster] getName] eq $cell} {
+      dict set insertions $partition [expr {($early + $late) / 2.0}]
+    }
+  }
+}
+pad_partition_pins $drivers $insertions $target $pad_master slow
+sta::worst_slack_cmd max
+foreach partition $partitions {
+  puts [format "cts: %-9s pin %6.1f ps, view insertion %6.1f ps" $partition \
+    [clock_arrival $partition/clk slow] [dict get $insertions $partition]]
+}
+
+# Legalisation moves some pad stages, so leaves that it made early get
+# one more round
+detailed_placement
+estimate_parasitics -placement
+incr leaf_pads [pad_clock_leaves $target $pad_master slow]
+detailed_placement
+estimate_parasitics -placement
 report_cts -out_file $build/reports/4_1_cts.rpt
+puts "cts: tree balanced"
+report_clock_groups slow
 write_db $build/4_1_cts.odb
 
 # ------------------------------------------------------------ budgets
@@ -84,8 +137,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-# Hold repair stops at its buffer limit (RSZ-0060) on a badly skewed
-# tree.  The flow goes on and the misses stand in the timing reports.
+# Hold repair stops at its buffer limit (RSZ-0060) on a skewed tree. The
+# flow goes on and the misses stand in the timing reports.
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 8} message]} {
   puts "cts: hold repair stopped: $message"
@@ -108,4 +161,24 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
 report_tns
+report_clock_groups slow
+
+# Hold buffers against the top's own cell area, partitions left out
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "cts: %d hold buffers, %.1f of %.1f um2 (%.1f%%)" $hold_count $hold_area $cell_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
 write_db $build/4_2_cts_repair.odb

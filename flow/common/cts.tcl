@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 
 # Insertion from the clock pin to the registers and SRAMs at the slow
 # corner. The slice's tree, whose 147 clock gates take a level of their own,
-# reaches 296 ps against the 220 ps budget, so both partition types are
-# matched there and the eligibility partition is padded up to it.
-set insertion_target 296.0
+# reaches about 232 ps against the 220 ps budget, so both partition types
+# are matched there and the eligibility partition is padded up to it.
+set insertion_target 232.0
+set half_stage       10.0
 set pad_master       BUFx4_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -215,8 +216,7 @@ set inward [expr {$pin_y - [$die yMin] < [ord::microns_to_dbu 1.0] ? [list 0 1] 
 set pad_count 0
 set before [insertion]
 set now $before
-set step 0.0
-while {$insertion_target - $now > $step / 2.0 && $pad_count < 40} {
+while {$insertion_target - $now > $half_stage && $pad_count < 40} {
   set port_net [$clock_port getNet]
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_master] clk_pad_$pad_count]
   set pad_net [odb::dbNet_create $block clk_pad_net_$pad_count]
@@ -232,9 +232,7 @@ while {$insertion_target - $now > $step / 2.0 && $pad_count < 40} {
   $pad setPlacementStatus PLACED
   incr pad_count
   estimate_parasitics -placement
-  set last $now
   set now [insertion]
-  set step [expr {$now - $last}]
 }
 global_connect
 puts [format "cts: insertion %.1f ps before padding, %.1f ps after %d pad buffers (target %.0f ps)" \
