@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_balance.tcl : leaf padding and partition trunk of the top tree
+# clock_balance.tcl : leaf balance, partition pins and chain order
 # ============================================================================
 
 # ------------------------------------------------------------ leaf nets
@@ -85,6 +85,51 @@ proc clock_split {pin_names master} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# ------------------------------------------------------------ leaf drivers
+# A leaf buffer further than the limit (um) from the middle of its
+# registers is moved there, so that the long wire feeds one buffer input
+# instead of the clock pins
+proc move_leaf_drivers {limit} {
+  set block [ord::get_db_block]
+  set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set moved 0
+  set done  [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit * $dbu} {
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  return $moved
 }
 
 # ------------------------------------------------------------ gate padding
@@ -188,4 +233,244 @@ proc pad_partition_pins {drivers insertions target master corner} {
     }
     estimate_parasitics -placement
   }
+}
+
+# ------------------------------------------------------------ chain order
+# The flops of one top chain in shift order, with the net at the first SI
+# and the scan_out port with its net, or {} where the chain enters a
+# partition
+proc scan_chain {k} {
+  set block [ord::get_db_block]
+  set head [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set net $head
+  set flops {}
+  set tail ""
+  while {$tail eq ""} {
+    set frontier [list $net]
+    set found ""
+    while {[llength $frontier] && $found eq ""} {
+      set next {}
+      foreach hop $frontier {
+        foreach bterm [$hop getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$k\]"} {
+            set found [list port $bterm $hop]
+          }
+        }
+        foreach iterm [$hop getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            return {}
+          }
+          if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            set found [list flop $inst $hop]
+          } elseif {[string match BUF* [$master getName]]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {$found eq ""} {
+      error "scan_chain: chain $k breaks after [llength $flops] flops"
+    }
+    lassign $found kind object hop
+    if {$kind eq "port"} {
+      set tail [list $hop $object]
+      break
+    }
+    if {[llength $flops] == 0} {
+      set head $hop
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+  return [list $head $flops $tail]
+}
+
+# The sink on a net that leads to a port through buffers only
+proc scan_tail_sink {net bterm} {
+  foreach candidate [$net getBTerms] {
+    if {$candidate eq $bterm} {
+      return $candidate
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {[scan_tail_sink $output $bterm] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# Clock drivers from the root down to the driver of a net, with the
+# arrival at each driver's output
+proc clock_path {net corner} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set path [linsert $path 0 [list [$inst getName] [clock_arrival [$driver getName] $corner]]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Hold risk of a scan link in ps: capture less launch arrival, plus the
+# derate on the tree below the last driver that both share
+proc link_risk {launch capture derate} {
+  lassign $launch launch_arrival launch_path
+  lassign $capture capture_arrival capture_path
+  set shared 0.0
+  foreach a $launch_path b $capture_path {
+    if {[lindex $a 0] ne [lindex $b 0]} {
+      break
+    }
+    set shared [lindex $a 1]
+  }
+  return [expr {$capture_arrival - $launch_arrival + \
+    $derate * ($capture_arrival + $launch_arrival - 2.0 * $shared)}]
+}
+
+# Each top chain keeps its flops and ports and is stitched again leaf
+# group by leaf group. From the latest group, the next group is the one
+# that costs least, where a link pays its distance in um and ten times
+# every ps of hold risk above the given allowance. Inside a group the
+# nearest flop is taken.
+proc order_chains_by_leaf {allowance corner} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set links 0
+  set chains 0
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> k]} {
+      continue
+    }
+    set chain [scan_chain $k]
+    if {$chain eq ""} {
+      continue
+    }
+    lassign $chain head flops tail
+    lassign $tail tail_net out_bterm
+    set last_net [[[lindex $flops end] findITerm QN] getNet]
+    set tail_sink [scan_tail_sink $last_net $out_bterm]
+
+    set groups [dict create]
+    foreach inst $flops {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set timing [dict create]
+    dict for {name members} $groups {
+      set sum 0.0
+      foreach inst $members {
+        set sum [expr {$sum + [clock_arrival [$inst getName]/CLK $corner]}]
+      }
+      dict set timing $name [list [expr {$sum / [llength $members]}] \
+        [clock_path [$block findNet $name] $corner]]
+    }
+
+    set current ""
+    set latest -1e9
+    dict for {name entry} $timing {
+      if {[lindex $entry 0] > $latest} {
+        set latest [lindex $entry 0]
+        set current $name
+      }
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set order {}
+    while {1} {
+      set members [dict get $groups $current]
+      dict unset groups $current
+      while {[llength $members]} {
+        set pick 0
+        set pick_distance -1
+        for {set i 0} {$i < [llength $members]} {incr i} {
+          lassign [[lindex $members $i] getLocation] ix iy
+          set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+          if {$pick_distance < 0 || $distance < $pick_distance} {
+            set pick $i
+            set pick_distance $distance
+          }
+        }
+        set inst [lindex $members $pick]
+        set members [lreplace $members $pick $pick]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+      }
+      if {![dict size $groups]} {
+        break
+      }
+      set best ""
+      set best_cost 0.0
+      dict for {name members} $groups {
+        set risk [link_risk [dict get $timing $current] [dict get $timing $name] 0.05]
+        set distance 1e12
+        foreach inst $members {
+          lassign [$inst getLocation] ix iy
+          set distance [expr {min($distance, abs($ix - $x) + abs($iy - $y))}]
+        }
+        set cost [expr {double($distance) / $dbu + 10.0 * max(0.0, $risk - $allowance)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $name
+          set best_cost $cost
+        }
+      }
+      set current $best
+      incr links
+    }
+
+    foreach inst $flops {
+      [$inst findITerm SI] disconnect
+    }
+    set previous $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {$tail_sink ne "" && $previous ne $last_net} {
+      $tail_sink disconnect
+      $tail_sink connect $previous
+    }
+    incr chains
+  }
+
+  # Buffers left without loads by the old order go
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return [list $chains $links $removed]
 }

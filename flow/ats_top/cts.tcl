@@ -53,15 +53,21 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------ leaf drivers
+# The tree of a gated net whose registers lie on both sides of the
+# eligibility partition leaves some leaf buffers up to 130 um from their
+# registers, which then see over 150 ps of clock slew. Those buffers are
+# moved to the middle of their registers.
+puts "cts: [move_leaf_drivers 20.0] leaf buffers moved to their registers"
+detailed_placement
 estimate_parasitics -placement
 puts "cts: tree as built"
 report_clock_groups slow
 
 # ------------------------------------------------------------ partition trunk
 # One BUFx24 where the clock channel from the port meets the middle
-# channel feeds the five partition drivers. A partition's registers sit
-# at its pin arrival plus the insertion of its view, so each pin is
-# padded up to the register target less that insertion.
+# channel feeds the five partition drivers.
 set root_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
 set middle_y [expr {([[[$block findInst u_slice0] getBBox] yMin] + [[[$block findInst u_slice2] getBBox] yMax]) / 2}]
@@ -80,17 +86,10 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ------------------------------------------------------------ leaf balance
-# The latest leaf sets the target. Clock gates are padded first, then
-# every leaf, with BUFx4 stages of about 20 ps.
-set pad_master BUFx4_ASAP7_75t_L
-set target 0.0
-dict for {name entry} [clock_leaves slow] {
-  set target [expr {max($target, [lindex $entry 1])}]
-}
-set gate_pads [pad_clock_gates $target $pad_master slow]
-set leaf_pads [pad_clock_leaves $target $pad_master slow]
-puts [format "cts: leaf target %.1f ps, %d gate pads, %d leaf pads" $target $gate_pads $leaf_pads]
-
+# The latest leaf or partition sets the target. A partition's registers
+# sit at its pin arrival plus the insertion of its view, and the trunk
+# can only be padded. Clock gates are padded first, then every leaf, with
+# BUFx4 stages of about 20 ps.
 set insertions [dict create]
 foreach library $::env(TOP_BLOCK_LIBS) {
   set cell [string map {_slow.lib ""} [file tail $library]]
@@ -101,6 +100,21 @@ foreach library $::env(TOP_BLOCK_LIBS) {
     }
   }
 }
+
+set pad_master BUFx4_ASAP7_75t_L
+set target 0.0
+dict for {name entry} [clock_leaves slow] {
+  set target [expr {max($target, [lindex $entry 1])}]
+}
+foreach partition $partitions {
+  set earliest [expr {[clock_arrival $partition/clk slow] + [dict get $insertions $partition]}]
+  set target [expr {max($target, $earliest)}]
+}
+set gate_pads [pad_clock_gates $target $pad_master slow]
+set leaf_pads [pad_clock_leaves $target $pad_master slow]
+puts [format "cts: leaf target %.1f ps, %d gate pads, %d leaf pads" $target $gate_pads $leaf_pads]
+
+# Each partition pin is padded up to the target less its view's insertion
 pad_partition_pins $drivers $insertions $target $pad_master slow
 sta::worst_slack_cmd max
 foreach partition $partitions {
@@ -118,6 +132,16 @@ estimate_parasitics -placement
 report_cts -out_file $build/reports/4_1_cts.rpt
 puts "cts: tree balanced"
 report_clock_groups slow
+
+# ------------------------------------------------------------ chain order
+# Scan links are the shortest paths in the design, and one between two
+# leaves misses hold at the fast corner by their skew and by the derate
+# on the tree below the driver they share. Each top chain is stitched
+# again by leaf, so that few links leave a leaf, and those with less
+# than 5 ps of risk where the distance allows.
+lassign [order_chains_by_leaf 5.0 fast] chain_count link_count removed
+puts "cts: $chain_count chains stitched again, $link_count links between leaves, $removed buffers removed"
+estimate_parasitics -placement
 write_db $build/4_1_cts.odb
 
 # ------------------------------------------------------------ budgets

@@ -97,7 +97,7 @@ $(TOP_BUILD)/ats_top_placed.png: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/i
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_3_detail_place.shapes $@
 
 # ------------------------------------------------------------ clock tree and routing
-$(eval $(call top_stage,4_2_cts_repair,$(TOP_BUILD)/3_3_detail_place.odb $(TOP_SDC),cts))
+$(eval $(call top_stage,4_2_cts_repair,$(TOP_BUILD)/3_3_detail_place.odb $(TOP_SDC) $(wildcard $(TOP_FLOW)/clock_*.tcl),cts))
 $(eval $(call top_stage,6_final,$(TOP_BUILD)/4_2_cts_repair.odb,route))
 
 $(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_timing.tcl \
