@@ -44,7 +44,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=group_sched",
+      "+test=config_meet",
+      "+test=fill_drain",
+      "+test=residence",
+      "+test=ready_low",
+      "+test=no_credit",
+      "+test=wrap",
+      "+test=reset",
+      "+test=shift",
+      "+test=random"
     ],
     "instance": "dut.u_elig"
   },
@@ -52,7 +62,9 @@
   "model": "model/ats_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

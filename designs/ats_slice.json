@@ -44,7 +44,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=group_sched",
+      "+test=config_meet",
+      "+test=fill_drain",
+      "+test=residence",
+      "+test=ready_low",
+      "+test=no_credit",
+      "+test=wrap",
+      "+test=reset",
+      "+test=shift",
+      "+test=random"
     ],
     "instance": "dut.u_slice0"
   },

@@ -179,7 +179,46 @@ the result of the latest bench runs and of the placed layouts.
      - config_meet
      - passes (config_meet)
 
-2 Checked and found sound
+2 Found in the first full pass
+==============================
+
+The first pass of every level to GDS found two faults that the RTL bench
+could not show. Both are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 30 16 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Synthesis shared one subtractor between the heap stage's two
+       child-before-item compares behind the pick select, which put two
+       32-bit compares in series on the slice's removal path. The slice missed
+       setup by 13.3 ps after its clock tree.
+     - high
+     - The select is written as AND-OR, which has no mux for the sharing pass
+       to move (section 10).
+     - slice setup after placement, clock tree and routing
+     - fixed; placed slack +74 ps
+   * - P2
+     - On the routed eligibility netlist the shift run reads back table words
+       changed. When ``scan_en`` falls, the registers that drive the table
+       write enables, addresses and data still hold chain data, and the
+       partition's reset arrives two cycles after ``rst_n``. A table is
+       therefore written with chain data, although the interface promises
+       that the tables keep their contents through shift.
+     - high
+     - open; the table enables must stay low from shift until reset has
+       reached the partition
+     - ``shift`` in gate-level simulation of the final netlist
+     - fails
+
+3 Checked and found sound
 =========================
 
 The review also recomputed the following and found them sound: the macro

@@ -45,3 +45,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# The shared SRAM wrapper names every macro type in its generate branches,
+# so the bench needs the models of the types that this partition leaves out
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sram/fakeregfile_32x46.v"]
