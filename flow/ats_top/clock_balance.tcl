@@ -7,8 +7,9 @@
 # registers. The input pin is the driver's own clock input (A of a buffer,
 # CLK of a clock gate), where a pad stage delays the whole leaf. It is
 # empty where the net also feeds further clock buffers, whose leaves a
-# stage there would delay too.
-proc clock_leaves {corner} {
+# stage there would delay too. An offset (ps) by net name is added to the
+# mean, so that leaves can be balanced against another estimate.
+proc clock_leaves {corner {offsets {}}} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set sums [dict create]
@@ -40,6 +41,9 @@ proc clock_leaves {corner} {
     }
     set pad_pin [expr {$loads == [llength $registers] ? [$inst findITerm $input] : ""}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {[dict exists $offsets $name]} {
+      set mean [expr {$mean + [dict get $offsets $name]}]
+    }
     dict set leaves $name [list $pad_pin $mean $registers]
   }
   return $leaves
@@ -135,11 +139,11 @@ proc move_leaf_drivers {limit} {
 # ------------------------------------------------------------ gate padding
 # Stages go in ahead of a clock gate while its latest leaf lies more than
 # half a stage before the target, which serves all its leaves at once
-proc pad_clock_gates {target master corner} {
+proc pad_clock_gates {target master corner {offsets {}}} {
   set count 0
   for {set round 0} {$round < 12} {incr round} {
     set latest [dict create]
-    dict for {name entry} [clock_leaves $corner] {
+    dict for {name entry} [clock_leaves $corner $offsets] {
       set gate [clock_gate_of [[ord::get_db_block] findITerm [lindex $entry 2 0]]]
       if {$gate eq "free"} {
         continue
@@ -169,11 +173,11 @@ proc pad_clock_gates {target master corner} {
 # Stages go in ahead of every leaf whose mean arrival lies more than half
 # a stage before the target, one round at a time, so that each round is
 # measured on the stages of the last.
-proc pad_clock_leaves {target master corner} {
+proc pad_clock_leaves {target master corner {offsets {}}} {
   set count 0
   for {set round 0} {$round < 12} {incr round} {
     set added 0
-    dict for {name entry} [clock_leaves $corner] {
+    dict for {name entry} [clock_leaves $corner $offsets] {
       lassign $entry iterm mean registers
       if {$target - $mean <= 10.0} {
         continue
@@ -216,13 +220,16 @@ proc view_insertion {liberty_file} {
 # Each partition pin is padded ahead of its driver until it arrives at
 # the target less the partition's insertion, so that every partition's
 # registers centre on the top's
-proc pad_partition_pins {drivers insertions target master corner} {
+proc pad_partition_pins {drivers insertions target master corner {offsets {}}} {
   for {set round 0} {$round < 12} {incr round} {
     sta::worst_slack_cmd max
     set added 0
     dict for {partition driver} $drivers {
       set wanted [expr {$target - [dict get $insertions $partition]}]
       set arrival [clock_arrival $partition/clk $corner]
+      if {[dict exists $offsets $partition]} {
+        set arrival [expr {$arrival + [dict get $offsets $partition]}]
+      }
       if {$wanted - $arrival > 10.0} {
         clock_pad [$driver findITerm A] $master
         incr added

@@ -5,6 +5,7 @@
 source $::env(TOP_FLOW)/common.tcl
 source $::env(TOP_FLOW)/clock_arrivals.tcl
 source $::env(TOP_FLOW)/clock_balance.tcl
+source $::env(TOP_FLOW)/clock_trunk.tcl
 read_db $build/3_3_detail_place.odb
 read_corner_libraries
 read_sdc $::env(TOP_SDC)
@@ -12,10 +13,8 @@ set_parasitics
 set_repair_cells
 
 # ------------------------------------------------------------ partition drivers
-# Each partition clock pin gets its own BUFx24 beside the pin. The drivers
-# are cut from clk while the tree is built, so that the tree builder sees
-# only the top's registers and clock gates, and are joined to a trunk of
-# their own afterwards.
+# Each partition clock pin gets its own BUFx24 beside the pin, fed from
+# the trunk below.
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set partitions {u_elig u_slice0 u_slice1 u_slice2 u_slice3}
@@ -43,14 +42,121 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
   }
 }
+set channels [clock_channels]
+puts "cts: [split_clock_gates $channels] clock gates copied into a second region"
+detailed_placement
+
+# ------------------------------------------------------------ trunk
+# The tree builder draws straight wires across the partitions, which the
+# router then takes round u_elig through the south channel. The trunk is
+# placed along the channels instead: from the port down the centre
+# channel to the spine, along the spine both ways, and down the middle
+# channel and west under u_elig to the west region. BUFx12f stages 80 to
+# 100 um apart on the spine reached the eligibility pin 55 ps sooner than
+# BUFx24 stages at half that spacing. The west leg has time to spare, and
+# its stages stand about 50 um apart, because the router takes it on
+# lower layers and 90 um gave 100 ps of slew there.
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+set trunk_master BUFx12f_ASAP7_75t_L
+dict with channels {
+  lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+  lassign $column_x left_x0 left_x1 right_x0 right_x1
+  set port_net   [clock_trunk_stage clock_trunk_port   $trunk_master $centre_x [expr {$port_y - 3 * $dbu}] $clock_net]
+  set cross_net  [clock_trunk_stage clock_trunk_cross  $trunk_master $centre_x $spine_y $port_net]
+
+  set east_net   [clock_trunk_stage clock_trunk_east   $trunk_master [expr {($right_x0 + $right_x1) / 2}] $spine_y $cross_net]
+  set end_net    [clock_trunk_stage clock_trunk_end    $trunk_master [expr {($right_x1 + $east_x) / 2}] $spine_y $east_net]
+
+  set west_net   [clock_trunk_stage clock_trunk_west   $trunk_master [expr {($left_x0 + $left_x1) / 2}] $spine_y $cross_net]
+  set corner_net [clock_trunk_stage clock_trunk_corner $trunk_master $middle_x $spine_y $west_net]
+  set down_net   [clock_trunk_stage clock_trunk_down   $trunk_master $middle_x [expr {($spine_y + $south_y) / 2}] $corner_net]
+  set under_net  [clock_trunk_stage clock_trunk_under  $trunk_master $middle_x $south_y $down_net]
+  set inlet_net  [clock_trunk_stage clock_trunk_inlet  $trunk_master [expr {($elig_x0 + $elig_x1) / 2}] $south_y $under_net]
+  set foot_net   [clock_trunk_stage clock_trunk_foot   $trunk_master $west_x $south_y $inlet_net]
+}
+
+# Partition drivers hang on the trunk stage before their pins. The
+# eligibility pin is fed from the spine stage, which is one stage
+# shorter than the corner, because its view has the longest insertion.
+dict for {partition driver} $drivers {
+  set feed [dict get {u_elig west_net u_slice0 west_net u_slice2 west_net u_slice1 east_net u_slice3 east_net} $partition]
+  [$driver findITerm A] connect [set $feed]
+}
+
+# ------------------------------------------------------------ region taps
+# Each region has one tap for its registers, which the tree builder
+# buffers, and one for its clock gates, which it leaves alone. A region
+# holds at most 20 gates, which one BUFx16f drives in a single stage,
+# where the tree builder had put three buffers side by side ahead of them.
+# Both taps are placed at the middle of their sinks and fed from the trunk
+# stage where the channel enters the region.
+set feeds [dict create centre $port_net spine_east $east_net east $end_net \
+  spine_west $west_net middle $corner_net south $under_net west $foot_net]
+set region_sinks [dict create]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set region [clock_region $channels $x $y]
+  if {$region eq ""} {
+    error "cts: clock sink [$iterm getName] lies over a partition"
+  }
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "tap"}]
+  dict lappend region_sinks [list $region $kind] $iterm
+}
+set taps {}
+set tree_nets {}
+dict for {key members} $region_sinks {
+  lassign $key region kind
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $members]
+  set master [expr {$kind eq "gates" ? "BUFx16f_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+  set tap_net [clock_trunk_stage clock_${kind}_$region $master \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] [dict get $feeds $region]]
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  lappend taps clock_${kind}_$region
+  if {$kind eq "tap"} {
+    lappend tree_nets [$tap_net getName]
+  }
+  puts [format "cts: %-5s %-10s %5d sinks" $kind $region $count]
+}
+
+# With -clk_nets a net behind a clock gate gets a tree only if listed
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
 detailed_placement
 
 # ------------------------------------------------------------ tree
+# The net names go in as one plain string, because the tree builder
+# splits them on spaces and a Tcl list would brace the escaped brackets.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -repair_clock_nets \
+  -obstruction_aware \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
@@ -65,31 +171,11 @@ estimate_parasitics -placement
 puts "cts: tree as built"
 report_clock_groups slow
 
-# ------------------------------------------------------------ partition trunk
-# One BUFx24 where the clock channel from the port meets the middle
-# channel feeds the five partition drivers.
-set root_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
-lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
-set middle_y [expr {([[[$block findInst u_slice0] getBBox] yMin] + [[[$block findInst u_slice2] getBBox] yMax]) / 2}]
-set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] partition_clock_trunk]
-set trunk_net [odb::dbNet_create $block partition_clock_trunk_net]
-$trunk_net setSigType CLOCK
-[$trunk findITerm A] connect $root_net
-[$trunk findITerm Y] connect $trunk_net
-$trunk setLocation $port_x $middle_y
-$trunk setPlacementStatus PLACED
-dict for {partition driver} $drivers {
-  [$driver findITerm A] connect $trunk_net
-}
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-
 # ------------------------------------------------------------ leaf balance
 # The latest leaf or partition sets the target. A partition's registers
 # sit at its pin arrival plus the insertion of its view, and the trunk
-# can only be padded. Clock gates are padded first, then every leaf, with
-# BUFx4 stages of about 20 ps.
+# can only be padded. Region taps are padded first, then clock gates,
+# then every leaf, with BUFx4 stages of about 25 ps.
 set insertions [dict create]
 foreach library $::env(TOP_BLOCK_LIBS) {
   set cell [string map {_slow.lib ""} [file tail $library]]
@@ -101,32 +187,31 @@ foreach library $::env(TOP_BLOCK_LIBS) {
   }
 }
 
+# Target and arrivals come from global-route parasitics. The router takes
+# the channel wires on lower layers than the placement estimate assumes,
+# so leaves came out 0 to 75 ps later there, the west region most. The
+# pad stages are short wires and are timed on placement parasitics with
+# each leaf's offset.
+lassign [routed_offsets $partitions $insertions slow] target offsets
 set pad_master BUFx4_ASAP7_75t_L
-set target 0.0
-dict for {name entry} [clock_leaves slow] {
-  set target [expr {max($target, [lindex $entry 1])}]
-}
-foreach partition $partitions {
-  set earliest [expr {[clock_arrival $partition/clk slow] + [dict get $insertions $partition]}]
-  set target [expr {max($target, $earliest)}]
-}
-set gate_pads [pad_clock_gates $target $pad_master slow]
-set leaf_pads [pad_clock_leaves $target $pad_master slow]
-puts [format "cts: leaf target %.1f ps, %d gate pads, %d leaf pads" $target $gate_pads $leaf_pads]
+set tap_pads  [pad_clock_taps $taps $target $pad_master 25.0 slow $offsets]
+set gate_pads [pad_clock_gates $target $pad_master slow $offsets]
+set leaf_pads [pad_clock_leaves $target $pad_master slow $offsets]
+puts [format "cts: leaf target %.1f ps, %d tap pads, %d gate pads, %d leaf pads" $target $tap_pads $gate_pads $leaf_pads]
 
 # Each partition pin is padded up to the target less its view's insertion
-pad_partition_pins $drivers $insertions $target $pad_master slow
+pad_partition_pins $drivers $insertions $target $pad_master slow $offsets
 sta::worst_slack_cmd max
 foreach partition $partitions {
   puts [format "cts: %-9s pin %6.1f ps, view insertion %6.1f ps" $partition \
-    [clock_arrival $partition/clk slow] [dict get $insertions $partition]]
+    [expr {[clock_arrival $partition/clk slow] + [dict get $offsets $partition]}] [dict get $insertions $partition]]
 }
 
 # Legalisation moves some pad stages, so leaves that it made early get
 # one more round
 detailed_placement
 estimate_parasitics -placement
-incr leaf_pads [pad_clock_leaves $target $pad_master slow]
+incr leaf_pads [pad_clock_leaves $target $pad_master slow $offsets]
 detailed_placement
 estimate_parasitics -placement
 report_cts -out_file $build/reports/4_1_cts.rpt
