@@ -172,6 +172,6 @@ signoff:
 	signoff run signoff/ats_top.toml --out $(BUILD)/signoff/ats_top -j $(THREADS)
 	$(MAKE) own-checks
 
-# README picture, reduced from the top's layout picture
-readme-image: image-top
-	magick $(BUILD)/ats_top/ats_top_placed.png -resize 800x -colors 32 PNG8:doc/images/ats_top.png
+# README picture, reduced from the routed eligibility partition's picture
+readme-image: images-elig
+	magick $(BUILD)/ats_elig/images/11_final.png -resize x640 -colors 32 PNG8:doc/images/ats_elig_routed.png

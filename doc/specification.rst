@@ -336,6 +336,16 @@ ats_elig   2,000  17,000  2,290      5,337       52%   14,667  78 x 188
 A slice holds about 5,700 flops of heap storage and 1,500 of pipeline, bypass
 and FIFOs. Its outline of 12,784 um2 gives 53.8% at the estimate.
 
+The outlines are derived again from the routed areas of the first full pass.
+The routed eligibility partition holds 2,126.8 um2 of cells (fill and decap
+aside) and 5,337.0 um2 of macros in a core of 14,482.7 um2, which the
+sign-off command measures at 52.1% with the taps. At 52% the core would be
+14,510 um2, 27 um2 or 0.2% more, about 1.3 rows of cells across its width.
+The project's own check, which leaves taps out as well, measures 51.5%. The
+outline of 75.168 x 196.56 um is kept for now. The slice and the top are derived
+again once their routed databases exist, and the top outline follows from
+the two partition outlines by the strips above.
+
 The top outline is a 2:1 rectangle of about 396 x 198 um. Its width is the sum
 of the strips below, from west to east, and its height is half the width.
 

@@ -18,3 +18,15 @@ top_place_4,ats_top,3_3_detail_place,0.0159,0.000,,n/a,n/a,,,ats_top_clock_tree.
 top_cts_2,ats_top,4_2_cts_repair,0.0067,0.000,-0.0906,n/a,n/a,,,ats_top_clock_tree.rst
 func_3,ats_top,function,,,,,,,,slice_compare_sharing.rst
 place_4,ats_slice,7_detail_place,0.0740,0.000,0.0090,n/a,n/a,4830,0.524,slice_compare_sharing.rst
+cts_2,ats_slice,8_cts,0.0154,0.000,0.0100,n/a,n/a,,,first_full_pass.rst
+cts_2,ats_elig,8_cts,0.0054,0.000,0.0101,n/a,n/a,,,first_full_pass.rst
+grt_2,ats_slice,9_global_route,0.0145,0.000,0.0099,0,n/a,,,first_full_pass.rst
+grt_2,ats_elig,9_global_route,0.0056,0.000,0.0101,0,n/a,,,first_full_pass.rst
+route_1,ats_elig,11_final,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.rst
+so_elig_1,ats_elig,signoff,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.rst
+so_elig_2,ats_elig,signoff,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.rst
+so_elig_3,ats_elig,signoff,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.rst
+top_cts_4,ats_top,4_2_cts_repair,-0.0014,0.000,0.0080,n/a,n/a,,,first_full_pass.rst
+top_route_3,ats_top,5_1_global_route,-0.7281,,-0.0121,0,n/a,,,first_full_pass.rst
+top_cts_3,ats_top,4_2_cts_repair,0.0088,0.000,0.0080,n/a,n/a,,,first_full_pass.rst
+top_route_2,ats_top,5_1_global_route,-1.1759,,-0.3681,0,stopped in detailed route,,,first_full_pass.rst
