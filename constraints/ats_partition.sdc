@@ -18,12 +18,12 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # ------------------------------------------------------------------ boundary drive and load
 # Sessions that write timing views set boundary_drive to 0, so that the
-# driving cell stays out of every arc of the model. The clock pin has none,
-# because the top drives it from a large buffer beside the pin, and a BUFx2
-# there added 63 ps to the slice's insertion and 7 ps to the eligibility
-# partition's.
+# driving cell stays out of every arc of the model. The clock tree is built
+# and padded without it too, because the top drives the clock pin from a
+# large buffer beside it, and a BUFx2 there adds 63 ps to the slice's
+# insertion and 7 ps to the eligibility partition's.
 if {![info exists boundary_drive] || $boundary_drive} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 3 [all_outputs]
 

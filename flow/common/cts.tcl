@@ -2,6 +2,7 @@
 # cts.tcl : clock tree, root padding and post-tree repair
 # ==============================================================================
 source flow/common/setup.tcl
+set boundary_drive 0
 load_stage 7_detail_place
 set block [ord::get_db_block]
 
@@ -246,6 +247,7 @@ estimate_parasitics -placement
 # The SDC is read again with the tree built, so that the port budgets count
 # from the mean register arrival and follow the tree
 set ::clock_tree_built 1
+unset boundary_drive
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
