@@ -169,6 +169,8 @@ signoff:
 	$(MAKE) gds-top final-timing-top views-top final-image-top
 	signoff run signoff/ats_slice.toml --out $(BUILD)/signoff/ats_slice -j $(THREADS)
 	signoff run signoff/ats_elig.toml --out $(BUILD)/signoff/ats_elig -j $(THREADS)
+	tail -n +5 signoff/ats_top.bumps.toml | cmp - $(BUILD)/ats_top/ats_top.bumps.toml || \
+	  { echo "signoff: the grid stage moved the bumps, copy them into signoff/ats_top.bumps.toml"; exit 1; }
 	signoff run signoff/ats_top.toml --out $(BUILD)/signoff/ats_top -j $(THREADS)
 	$(MAKE) own-checks
 

@@ -1,6 +1,6 @@
-# The grid stage writes the bump feed points, as [power] sources, beside
-# the database that it builds.
-include = ["signoff/ats_top.limits.toml", "build/ats_top/ats_top.bumps.toml"]
+# The bump feed points, as [power] sources, come from the grid stage, and a
+# copy of them is kept beside this file.
+include = ["signoff/ats_top.limits.toml", "signoff/ats_top.bumps.toml"]
 design = "designs/ats_top.json"
 patience = 4
 
