@@ -45,8 +45,8 @@ Detailed routing took six iterations and 48.6 minutes at 6 threads::
    [INFO DRT-0199]   Number of violations = 3.
    [INFO DRT-0199]   Number of violations = 0.
 
-The whole sign-off run (``signoff run signoff/ats_elig.toml --record -j 6``,
-run so_elig_3) gives the figures below.
+The whole sign-off runs (``signoff run signoff/ats_elig.toml``, runs
+so_elig_1 to so_elig_4, the third with ``--record``) give the figures below.
 
 ==============================  =============
 Figure                          Value
@@ -69,7 +69,9 @@ Sign-off passed 24 checks. The first run failed bench, coverage and
 mutants because the partition's bench lacked two SRAM models that the
 shared wrapper names, and its second run gave 88.7% of branches and 8 of 30
 mutants caught with the workload run alone. The partition benches now run
-all eleven bench runs, and the third run passed coverage and mutants.
+all eleven bench runs, and the third run passed coverage and mutants. The
+fourth, on the SDC that drives the clock port again, gives SIGNOFF OPEN: 26
+checks pass, and gatesim and electrical are open on the pending list.
 
 3 Sorter slice
 ==============
@@ -149,11 +151,14 @@ iterations, and was still running when this record was written.
 5 Sign-off failures
 ===================
 
+The first whole run of the eligibility partition also failed ``sdc``,
+because the clock port had no driving cell. The SDC now drives every input
+again, and the tree stage reads it without the boundary driver until the
+tree is padded (commit ae903d0), which is how the trees of this pass
+were measured. The early runs of CI pass ``sdc`` on both partitions with it.
+
 The failures below stand in ``signoff/pending`` with their figures.
 
-* ``sdc``: the partitions' clock port has no driving cell. The next pass
-  drives it with BUFx2_ASAP7_75t_R, as the other ports, and measures the
-  insertion for padding without it.
 * ``electrical``: four ports of the eligibility partition (``iss_valid``,
   ``scan_out[0]``, ``scan_out[3]``, ``scan_out[5]``) leave straight from a
   register. The next pass buffers every output port after scan stitching.
@@ -164,7 +169,21 @@ The failures below stand in ``signoff/pending`` with their figures.
   arrives two cycles after ``rst_n``, so a table is written with chain
   data. This is design review item P2 and needs an RTL change.
 
-6 Not run
+6 Build folder and CI
+=====================
+
+The link from ``build`` to the machine's build cache had been committed with
+the first files, so a clone built into that cache. A CI trial on a clone
+overwrote the slice's first five stages with a run at 4 threads while its
+detailed routing went on. The make that was routing the slice went on into
+its final stages, and the slice's views were written by ``scripts/views.sh``
+run by hand, since a new make would have started again from the
+floorplan. The
+link is now ignored, and the top's bump feed points, which a clean clone
+did not have, are kept in ``signoff/``. CI then passed on a clean clone in
+12 minutes at 4 threads (``.ci/run`` with an empty ``HOME``).
+
+7 Not run
 =========
 
 The slice and the top have no GDS, hand-off views, extracted timing or

@@ -30,21 +30,21 @@ or partition view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | eligibility +6.8 ps (extracted); slice +14.5 ps (global route); top -728.1 ps (global route) | so_elig_3, grt_2, top_route_3 |
-| Hold at SS and FF | slack of at least 0 | eligibility +8.3 ps (fast, extracted); slice +9.9 ps (global route); top -12.1 ps (fast, global route) | so_elig_3, grt_2, top_route_3 |
+| Setup at 900 MHz | slack of at least 0 | eligibility +6.8 ps (extracted); slice +14.5 ps (global route); top -728.1 ps (global route) | so_elig_4, grt_2, top_route_3 |
+| Hold at SS and FF | slack of at least 0 | eligibility +8.3 ps (fast, extracted); slice +9.9 ps (global route); top -12.1 ps (fast, global route) | so_elig_4, grt_2, top_route_3 |
 | Partition insertion | about 220 ps, types within 10 ps | slice 230.7 ps, eligibility 224.4 ps (placement parasitics); 240.8 and 237.3 ps in their views | cts_2 |
 | Insertion from `clk` | at most 595 ps | not yet measured on routed databases | |
 | Flat skew | at most 100 ps | not yet measured on routed databases | |
-| Hold buffers | at most 10% of cell area | eligibility 4.8%, top 3.2%, slice 7,013 buffers (share not yet measured) | so_elig_3, top_cts_4 |
-| SLVT | at most 32% of cells | eligibility 12.0% | own check on so_elig_3's database |
-| Utilization (routed) | 54% slice, 52% eligibility | eligibility 52.1% (sign-off), 51.5% (own check, fill and taps left out) | so_elig_3 |
+| Hold buffers | at most 10% of cell area | eligibility 4.8%, top 3.2%, slice 7,013 buffers (share not yet measured) | so_elig_4, top_cts_4 |
+| SLVT | at most 32% of cells | eligibility 12.0% | own check on so_elig_4's database |
+| Utilization (routed) | 54% slice, 52% eligibility | eligibility 52.1% (sign-off), 51.5% (own check, fill and taps left out) | so_elig_4 |
 | Top channels and outline | at most 12 um, 2:1 | 12.000 um widest, 2.000 | checks_placed |
-| Routing | M1-M6 partitions, M1-M7 top | eligibility clean (0 router markers, DRC passes); slice and top in detailed routing | so_elig_3 |
-| Static IR drop | 1% partition, 2% top | eligibility 0.99% | so_elig_3 |
+| Routing | M1-M6 partitions, M1-M7 top | eligibility clean (0 router markers, DRC passes); slice and top in detailed routing | so_elig_4 |
+| Static IR drop | 1% partition, 2% top | eligibility 0.99% | so_elig_4 |
 | Scan chains | at most 400 flops | 93 chains; eligibility shift passes on its routed netlist (6 chains, longest 260) | own check |
 | Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_func3 |
 | Release latency | at most 6 cycles | 6 | so_func3 |
-| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines and branches (top); eligibility passes both at its own level | so_func3, so_elig_3 |
+| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines and branches (top); eligibility passes both at its own level | so_func3, so_elig_4 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
 ## Closed and open
@@ -54,15 +54,16 @@ and its vectors; the full RTL, frozen; the testbench with all eleven runs
 passing, every mutant of the draw caught and full line and branch coverage,
 run in CI; the sorter depth trial; constraints by level and mode; synthesis,
 floorplan, grid, scan and placement of every level; the eligibility
-partition routed to GDS with its hand-off views, passing 24 of the sign-off
-command's checks.
+partition routed to GDS with its hand-off views, whose whole sign-off run
+gives SIGNOFF OPEN (26 checks pass, gatesim and electrical open); CI on a
+clean clone.
 
 Open, each listed in `signoff/pending`: detailed routing of the slice and of
 the top, and with it their GDS, views and whole sign-off runs; the top's
 setup on routed parasitics (data nets between the west region and the spine
 go round the eligibility partition through the south channel); the
-eligibility partition's clock port driving cell, four unbuffered output
-ports, and the gate-level shift run, which reads back table words written
+eligibility partition's four unbuffered output ports and the gate-level
+shift run, which reads back table words written
 with chain data when `scan_en` falls (design review item P2, an RTL fix);
 flat timing and the clock report on the routed levels.
 
