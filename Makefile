@@ -174,6 +174,6 @@ signoff:
 	signoff run signoff/ats_top.toml --out $(BUILD)/signoff/ats_top -j $(THREADS)
 	$(MAKE) own-checks
 
-# README picture, reduced from the routed eligibility partition's picture
-readme-image: images-elig
-	magick $(BUILD)/ats_elig/images/11_final.png -resize x640 -colors 32 PNG8:doc/images/ats_elig_routed.png
+# README picture, reduced from the routed top's picture
+readme-image: final-image-top
+	magick $(BUILD)/ats_top/ats_top_routed.png -resize 800x -colors 32 PNG8:doc/images/ats_top_routed.png

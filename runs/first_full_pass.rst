@@ -145,8 +145,11 @@ select in the west region and its result coming back to ``u_issue``. Their
 cells are placed as if wires could cross u_elig. The next pass keeps each
 such group on one side of u_elig, or repairs on global-route parasitics.
 
-Detailed routing had 5,226, 775 and 664 markers after its first three
-iterations, and was still running when this record was written.
+Detailed routing ended clean after 16 iterations and 2 hours 40 minutes at
+4 threads. The markers fell quickly and then sat at 21 to 27 for eleven
+iterations::
+
+   5226 775 664 92 30 27 27 26 26 26 26 21 21 21 21 0
 
 5 Sign-off failures
 ===================

@@ -9,11 +9,12 @@ entries each and release a frame once local time reaches it. The top holds the
 ingress link, the configuration decoder, time distribution and the output
 units. The design holds about 119,000 cells and 45 SRAM macros.
 
-![Routed eligibility partition](doc/images/ats_elig_routed.png)
+![Routed top level](doc/images/ats_top_routed.png)
 
-The picture shows the eligibility partition routed to GDS (`make
-readme-image`): the 13 SRAM macros of its tables in three columns, with
-its pipeline between them.
+The picture shows the routed top (`make readme-image`): the eligibility
+partition at the west, the four slices around the spine, the top's logic in
+the west and east regions and the channels, and the M8 and M9 supply mesh
+over all of it.
 
 **Status: not signed off.** No level has a whole sign-off run that gives
 SIGNOFF PASS. What is open is listed below and, item by item, in
@@ -39,7 +40,7 @@ or partition view are estimates.
 | SLVT | at most 32% of cells | eligibility 12.0% | own check on so_elig_4's database |
 | Utilization (routed) | 54% slice, 52% eligibility | eligibility 52.1% (sign-off), 51.5% (own check, fill and taps left out) | so_elig_4 |
 | Top channels and outline | at most 12 um, 2:1 | 12.000 um widest, 2.000 | checks_placed |
-| Routing | M1-M6 partitions, M1-M7 top | eligibility clean (0 router markers, DRC passes); slice and top in detailed routing | so_elig_4 |
+| Routing | M1-M6 partitions, M1-M7 top | eligibility clean (0 router markers, DRC passes); top clean (0 router markers after 16 iterations); slice in detailed routing | so_elig_4, top_route_3 |
 | Static IR drop | 1% partition, 2% top | eligibility 0.99% | so_elig_4 |
 | Scan chains | at most 400 flops | 93 chains; eligibility shift passes on its routed netlist (6 chains, longest 260) | own check |
 | Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_func3 |
