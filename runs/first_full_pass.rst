@@ -151,6 +151,22 @@ iterations::
 
    5226 775 664 92 30 27 27 26 26 26 26 21 21 21 21 0
 
+Extracted (``make final-timing-top``, run top_final_1, with the slice's
+global-route views), the top gives the figures below. Everything that passes
+through a partition rests on its view and is an estimate.
+
+=============  ===========  ============  ===========
+Corner         Setup WNS    Setup TNS     Hold WNS
+=============  ===========  ============  ===========
+slow           -748.3 ps    -17,468.1 ps  -32.7 ps
+fast           -265.8 ps    -1,812.0 ps   -28.0 ps
+=============  ===========  ============  ===========
+
+The partition pins arrive at 281.2 to 303.8 ps and the top's 2,453
+registers at 502.2 to 579.0 ps (mean 537.5 ps), late arrivals at the slow
+corner. The worst setup path runs from the ingress FIFO's storage in the
+west region to ``u_issue.local_occupancy[0]``.
+
 5 Sign-off failures
 ===================
 

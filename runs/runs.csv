@@ -32,3 +32,4 @@ top_cts_3,ats_top,4_2_cts_repair,0.0088,0.000,0.0080,n/a,n/a,,,first_full_pass.r
 top_route_2,ats_top,5_1_global_route,-1.1759,,-0.3681,0,stopped in detailed route,,,first_full_pass.rst
 so_elig_4,ats_elig,signoff,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.rst
 top_route_3b,ats_top,6_final,,,,0,0,,,first_full_pass.rst
+top_final_1,ats_top,6_final,-0.7483,-17.468,-0.0327,0,0,,,first_full_pass.rst

@@ -31,8 +31,8 @@ or partition view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | eligibility +6.8 ps (extracted); slice +14.5 ps (global route); top -728.1 ps (global route) | so_elig_4, grt_2, top_route_3 |
-| Hold at SS and FF | slack of at least 0 | eligibility +8.3 ps (fast, extracted); slice +9.9 ps (global route); top -12.1 ps (fast, global route) | so_elig_4, grt_2, top_route_3 |
+| Setup at 900 MHz | slack of at least 0 | eligibility +6.8 ps (extracted); slice +14.5 ps (global route); top -748.3 ps (extracted, partitions by their views) | so_elig_4, grt_2, top_final_1 |
+| Hold at SS and FF | slack of at least 0 | eligibility +8.3 ps (fast, extracted); slice +9.9 ps (global route); top -32.7 ps (slow, extracted) | so_elig_4, grt_2, top_final_1 |
 | Partition insertion | about 220 ps, types within 10 ps | slice 230.7 ps, eligibility 224.4 ps (placement parasitics); 240.8 and 237.3 ps in their views | cts_2 |
 | Insertion from `clk` | at most 595 ps | not yet measured on routed databases | |
 | Flat skew | at most 100 ps | not yet measured on routed databases | |
