@@ -101,6 +101,9 @@ Detailed routing converges slowly. Its first three iterations took about
    [INFO DRT-0199]   Number of violations = 2633.
    [INFO DRT-0199]   Number of violations = 2184.
 
+Later iterations brought the markers to 287, 70 and 23 after the sixth,
+at about 4 hours 30 minutes in all.
+
 The eligibility partition, with half the cells and no dense hold-buffer
 rows, had 980 after its second iteration. The slice's 7,013 hold buffers,
 about a sixth of its instances, are the likely cause, but the router's
