@@ -101,7 +101,7 @@ Detailed routing converges slowly. Its first three iterations took about
    [INFO DRT-0199]   Number of violations = 2633.
    [INFO DRT-0199]   Number of violations = 2184.
 
-Later iterations brought the markers to 287, 70 and 23 after the sixth,
+Later iterations brought the markers to 287, 182, 70 and 23 after the seventh,
 at about 4 hours 30 minutes in all.
 
 The eligibility partition, with half the cells and no dense hold-buffer
