@@ -86,7 +86,7 @@ place-$(2): global-place-$(2)
 
 cts-$(2): place-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/8_cts.stamp $(BUILD)/$(1)/8_cts.odb $(BUILD)/$(1)/logs/8_cts.log \
-	  $(BUILD)/$(1)/7_detail_place.stamp $(COMMON_TCL) flow/common/cts.tcl $$($(1)_SDC) -- \
+	  $(BUILD)/$(1)/7_detail_place.stamp $(COMMON_TCL) flow/common/cts.tcl flow/common/scan_reorder.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/cts.tcl
 
 global-route-$(2): cts-$(2)

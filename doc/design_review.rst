@@ -213,8 +213,13 @@ could not show. Both are listed below.
        therefore written with chain data, although the interface promises
        that the tables keep their contents through shift.
      - high
-     - open; the table enables must stay low from shift until reset has
-       reached the partition
+     - open. Every register is on a chain, so none holds a known value when
+       ``scan_en`` falls, and ``scan_en`` is 0 by then. Two remedies remain:
+       two registers outside the chains, loaded from ``scan_en``, that hold
+       the table enables low for the two cycles before reset arrives (a
+       written exception to full scan), or a shift protocol whose last
+       pattern leaves the reset registers asserted and the table write
+       registers clear, stated in the interface. Neither is made yet.
      - ``shift`` in gate-level simulation of the final netlist
      - fails
 

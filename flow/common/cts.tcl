@@ -37,6 +37,47 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------ non-default rules
+# The tree builder gives the root net of every tree a double-spacing rule,
+# the small tree below each clock gate too: 302 nets in the slice. Those
+# run down to the pins in the heap's flop arrays, and 62 of the 70 router
+# markers left after five iterations there touched a clock net. Only the
+# main tree, reached from the clock port through buffers, keeps its rule.
+proc main_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set main_nets [main_tree_nets]
+set freed 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {$net in $main_nets} {
+    incr kept
+  } else {
+    $net setNonDefaultRule NULL
+    incr freed
+  }
+}
+puts "cts: non-default rule kept on $kept main tree nets, taken off $freed"
+
 # ------------------------------------------------------------------ SRAMs on the register tree
 # Each SRAM gets a clock buffer beside its pins, fed from the register tree
 # net whose driver is nearest, reached from the root net through buffers
@@ -242,6 +283,12 @@ puts [format "cts: insertion %.1f ps before padding, %.1f ps after %d pad buffer
 # ------------------------------------------------------------------ legalization
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------ scan order on the tree
+# Chains are taken clock branch by clock branch, so that most scan links
+# need no hold buffer (flow/common/scan_reorder.tcl)
+source flow/common/scan_reorder.tcl
+reorder_scan_chains $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
 
 # ------------------------------------------------------------------ constraints on the tree
 # The SDC is read again with the tree built, so that the port budgets count
