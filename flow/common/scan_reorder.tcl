@@ -99,29 +99,42 @@ proc reorder_scan_chains {listing output {apply 1}} {
   }
 
   # Reconnect. Each flop's scan input takes the net of the previous flop's
-  # output; the first keeps the chain's head net, and the consumer that took
-  # the old last flop's output towards scan_out takes the new last one's.
+  # output, and the first keeps the chain's head net.
   dict for {k flops} $chains {
     set order [dict get $new_orders $k]
     set head_net [[[lindex $flops 0] findITerm SI] getNet]
     set old_tail_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail_consumers {}
+    # Walk back from scan_out through buffers that feed nothing else. The
+    # pin reached last is the one to move: a buffer before it also feeds
+    # logic, which must keep the old flop.
     set out_bterm [$block findBTerm "scan_out\[$k\]"]
+    set consumer $out_bterm
     set net [$out_bterm getNet]
     while {$net ne $old_tail_net} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         error "scan reorder: scan_out\[$k\] is not reached from its last flop through buffers"
       }
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads != 1} {
+        break
+      }
       set consumer [[$driver getInst] findITerm A]
       set net [$consumer getNet]
     }
-    if {[$out_bterm getNet] eq $old_tail_net} {
-      set consumer $out_bterm
+    set source $net
+    while {$source ne $old_tail_net} {
+      set driver [$source getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "scan reorder: scan_out\[$k\] is not reached from its last flop through buffers"
+      }
+      set source [[[$driver getInst] findITerm A] getNet]
     }
     set new_tail_net [[[lindex $order end] findITerm QN] getNet]
-    $consumer disconnect
-    $consumer connect $new_tail_net
+    if {$new_tail_net ne $old_tail_net} {
+      $consumer disconnect
+      $consumer connect $new_tail_net
+    }
 
     set previous_net $head_net
     foreach inst $order {
