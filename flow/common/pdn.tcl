@@ -23,10 +23,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ------------------------------------------------------------------ SRAM grid
-# The SRAM supply pins are M4 bars across the macro, joined to the M5 straps
+# The SRAM supply pins are M4 bars across the macro. The core straps, 5.4 um
+# apart, met the slice's 6.08 um register files only once or twice, which
+# dropped 3.4%, so each macro gets M5 straps of its own at 1.08 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
