@@ -161,9 +161,12 @@ proc reorder_scan_chains {listing output {apply 1}} {
       if {$net eq "NULL"} {
         continue
       }
+      # Deleted through the timer, which otherwise keeps the freed net and
+      # crashed the next repair_design
       if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getSigType] ne "CLOCK"} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        set net_name [$net getName]
+        delete_instance [get_cells -quiet [$inst getName]]
+        delete_net [get_nets -quiet $net_name]
         incr removed
       }
     }
