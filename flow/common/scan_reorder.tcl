@@ -40,6 +40,26 @@ proc scan_hop_length {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Pins move through the timer's network edits, so that its graph follows.
+# Moved in the database alone, a later repair_design crashed on a stale pin.
+proc scan_connect {term net} {
+  if {[string match *dbBTerm* $term]} {
+    $term disconnect
+    $term connect $net
+    sta::network_changed
+    return
+  }
+  set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "scan reorder: pin [[$term getInst] getName]/[[$term getMTerm] getName] not found"
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    disconnect_pin [get_nets [$old getName]] $pin
+  }
+  connect_pin [get_nets [$net getName]] $pin
+}
+
 proc reorder_scan_chains {listing output {apply 1}} {
   set block [ord::get_db_block]
   set chains [dict create]
@@ -132,16 +152,14 @@ proc reorder_scan_chains {listing output {apply 1}} {
     }
     set new_tail_net [[[lindex $order end] findITerm QN] getNet]
     if {$new_tail_net ne $old_tail_net} {
-      $consumer disconnect
-      $consumer connect $new_tail_net
+      scan_connect $consumer $new_tail_net
     }
 
     set previous_net $head_net
     foreach inst $order {
       set si [$inst findITerm SI]
       if {[$si getNet] ne $previous_net} {
-        $si disconnect
-        $si connect $previous_net
+        scan_connect $si $previous_net
       }
       set previous_net [[$inst findITerm QN] getNet]
     }
