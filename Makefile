@@ -91,7 +91,7 @@ cts-$(2): place-$(2)
 
 global-route-$(2): cts-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/9_global_route.stamp $(BUILD)/$(1)/9_global_route.odb $(BUILD)/$(1)/logs/9_global_route.log \
-	  $(BUILD)/$(1)/8_cts.stamp $(COMMON_TCL) flow/common/global_route.tcl $$($(1)_SDC) -- \
+	  $(BUILD)/$(1)/8_cts.stamp $(COMMON_TCL) flow/common/global_route.tcl flow/common/scan_reorder.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/global_route.tcl
 
 route-$(2): global-route-$(2)

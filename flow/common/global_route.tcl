@@ -2,7 +2,17 @@
 # global_route.tcl : global route and repair on routed parasitics
 # ==============================================================================
 source flow/common/setup.tcl
-load_clocked_stage 8_cts
+
+# ------------------------------------------------------------------ scan reorder leftovers
+# Removed before the SDC is read, since its budgets build the timing graph
+read_db $build_dir/8_cts.odb
+source flow/common/scan_reorder.tcl
+remove_unloaded_buffers
+
+design_setup
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------ route
 # M2 carries the cell pins' short hops and gets a larger reduction

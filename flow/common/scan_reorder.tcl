@@ -40,6 +40,37 @@ proc scan_hop_length {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+proc unloaded_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getSigType] ne "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Before the timer has built its graph
+proc remove_unloaded_buffers {} {
+  set removed 0
+  while {[llength [set buffers [unloaded_buffers]]] > 0} {
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan reorder: $removed buffers without a load removed"
+}
+
 # Pins move through the timer's network edits, so that its graph follows.
 # Moved in the database alone, a later repair_design crashed on a stale pin.
 proc scan_connect {term net} {
@@ -165,32 +196,11 @@ proc reorder_scan_chains {listing output {apply 1}} {
     }
   }
 
-  # Buffers left without a load by the new links go
-  set removed 1
-  set removed_total 0
-  while {$removed > 0} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      # Deleted through the timer, which otherwise keeps the freed net and
-      # crashed the next repair_design
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getSigType] ne "CLOCK"} {
-        set net_name [$net getName]
-        delete_instance [get_cells -quiet [$inst getName]]
-        delete_net [get_nets -quiet $net_name]
-        incr removed
-      }
-    }
-    incr removed_total $removed
-  }
-  puts "scan reorder: $removed_total buffers without a load removed"
+  # A buffer whose only load was a moved scan input is left without one. It
+  # is removed by remove_unloaded_buffers in the next stage's session:
+  # deleted here, it crashed the next repair_design on a stale pin.
+  set unloaded [llength [unloaded_buffers]]
+  puts "scan reorder: $unloaded buffers left without a load"
 
   set file [open $output w]
   dict for {k flops} $new_orders {
