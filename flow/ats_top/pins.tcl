@@ -19,8 +19,8 @@ proc box_um {inst} {
 
 # ------------------------------------------------------------ edges
 # West and east pins are on M4, north and south pins on M5.  A pin never
-# takes a track that a supply strap reaches within a micron of the edge,
-# and pins stand at least two tracks apart.
+# takes a track that a supply strap or a supply via on its layer reaches
+# within a micron of the edge, and pins stand at least two tracks apart.
 set pin_length 0.5
 set pitch      0.048
 set offset     0.012
@@ -37,7 +37,15 @@ proc blocked_spans {edge} {
   foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+        if {[$wire isVia]} {
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} {
+            set via [$wire getBlockVia]
+          }
+          if {$layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        } elseif {[[$wire getTechLayer] getName] ne $layer} {
+          continue
+        }
         set x0 [expr {[$wire xMin] / double($dbu)}]
         set y0 [expr {[$wire yMin] / double($dbu)}]
         set x1 [expr {[$wire xMax] / double($dbu)}]

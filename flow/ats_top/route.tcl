@@ -50,7 +50,3 @@ check_placement -verbose
 set_thread_count $::env(TOP_THREADS)
 detailed_route -output_drc $build/reports/5_3_route_drc.rpt -verbose 1
 write_db $build/5_3_route.odb
-
-write_db  $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v

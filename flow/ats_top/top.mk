@@ -98,7 +98,8 @@ $(TOP_BUILD)/ats_top_placed.png: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/i
 
 # ------------------------------------------------------------ clock tree and routing
 $(eval $(call top_stage,4_2_cts_repair,$(TOP_BUILD)/3_3_detail_place.odb $(TOP_SDC) $(wildcard $(TOP_FLOW)/clock_*.tcl),cts))
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/4_2_cts_repair.odb,route))
+$(eval $(call top_stage,5_3_route,$(TOP_BUILD)/4_2_cts_repair.odb,route))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_3_route.odb,pin_clearance))
 
 $(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_timing.tcl \
     $(CURDIR)/constraints/ats_top_%.sdc
