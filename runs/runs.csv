@@ -33,3 +33,4 @@ top_route_2,ats_top,5_1_global_route,-1.1759,,-0.3681,0,stopped in detailed rout
 so_elig_4,ats_elig,signoff,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.rst
 top_route_3b,ats_top,6_final,,,,0,0,,,first_full_pass.rst
 top_final_1,ats_top,6_final,-0.7483,-17.468,-0.0327,0,0,,,first_full_pass.rst
+top_place_7,ats_top,5_1_global_route,-0.0646,-0.254,-0.0106,0,n/a,,,top_ingress_placement.rst

@@ -55,11 +55,115 @@ foreach port [get_ports {ing_* rel* dsc_* rsp_* tod[*] rst_n}] {
 }
 puts "place: [llength $port_registers] port registers at their pins"
 
+# ------------------------------------------------------------ link cells
+# Over u_elig the top has only M7, which runs north to south, so a net
+# between the west region and the rest of the top is routed round through
+# the south channel, while placement estimates it straight across. During
+# global placement the link's port registers, buffers and inverters stand
+# where their wires reach the rest of the top, the corner of the south
+# channel and the elig channel. The ingress FIFO and its read logic are
+# then placed east of u_elig with u_issue, and only the link registers'
+# outputs and the credit register's input make the trip. The cells go back
+# to their pins after global placement.
+proc link_path {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set net [$bterm getNet]
+  set cells {}
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] || [string match DFF* $master]} {
+        return [lappend cells $inst]
+      }
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend cells $inst
+        set next [[$inst findITerm [expr {$forward ? "Y" : "A"}]] getNet]
+      }
+    }
+    set net $next
+  }
+  return $cells
+}
+
+set elig_box  [[$block findInst u_elig] getBBox]
+set slice_box [[$block findInst u_slice0] getBBox]
+set hold_x [expr {([$elig_box xMax] + [$slice_box xMin]) / 2}]
+set hold_y [expr {[$elig_box yMin] / 2}]
+set link_cells [dict create]
+foreach port [get_ports {ing_*}] {
+  set name [get_full_name $port]
+  lassign [[$block findBTerm $name] getFirstPinLocation] found pin_x pin_y
+  foreach inst [link_path $name] {
+    if {[dict exists $link_cells $inst]} continue
+    set x [expr {min(max($pin_x, [$die xMin] + $inset), [$die xMax] - $inset - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$die yMin] + $inset), [$die yMax] - $inset - $row_height)}]
+    dict set link_cells $inst [list [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $hold_x $hold_y
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "place: [dict size $link_cells] link cells held at the south channel corner"
+
+# While the cells stand at the corner, the nets between them and the pins
+# are long, and the repair inside global placement would buffer them.
+set link_nets {}
+dict for {inst location} $link_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set outside 0
+    foreach other [$net getITerms] {
+      if {![dict exists $link_cells [$other getInst]]} {
+        incr outside
+      }
+    }
+    if {$outside == 0} {
+      $net setDoNotTouch 1
+      lappend link_nets $net
+    }
+  }
+}
+puts "place: [llength [lsort -unique $link_nets]] link nets held as they are"
+
 # ------------------------------------------------------------ global placement
 global_placement -timing_driven -routability_driven -density 0.60
 foreach register $port_registers {
   $register setPlacementStatus PLACED
 }
+dict for {inst location} $link_cells {
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$location
+}
+foreach net $link_nets {
+  $net setDoNotTouch 0
+}
+
+# Global placement leaves some cells over u_elig and a few in the empty
+# west region, where legalization would also put the former. Every such
+# cell but the link's is moved just past the nearer of the partition's
+# east and south edges, and those of the west region into the south
+# channel.
+set margin [expr {round(2.0 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $link_cells $inst]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= [$elig_box xMax] || $y < [$elig_box yMin]} continue
+  if {$x >= [$elig_box xMin] && [$elig_box xMax] - $x < $y - [$elig_box yMin]} {
+    set x [expr {[$elig_box xMax] + $margin}]
+  } else {
+    set x [expr {max($x, [$elig_box xMin] + $margin)}]
+    set y [expr {[$elig_box yMin] - $margin - $row_height}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place: $moved cells moved off u_elig and out of the west region"
 write_db $build/3_1_global_place.odb
 
 # ------------------------------------------------------------ repair
