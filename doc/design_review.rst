@@ -182,8 +182,8 @@ the result of the latest bench runs and of the placed layouts.
 2 Found in the first full pass
 ==============================
 
-The first pass of every level to GDS found two faults that the RTL bench
-could not show. Both are listed below.
+The first pass of every level to GDS found the faults below, which the RTL
+bench could not show.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,24 @@ could not show. Both are listed below.
        registers clear, stated in the interface. Neither is made yet.
      - ``shift`` in gate-level simulation of the final netlist
      - fails
+   * - P3
+     - Flat timing across the levels puts the partitions' clock pins at
+       281.5 to 304.1 ps from ``clk`` at the slow corner, where each
+       partition's SDC counts its port budgets from a top clock delay of
+       220 ps, and the pins lie 22.6 ps apart against 10 ps.
+     - medium
+     - open; the top's trunk must deliver the pins within 10 ps, and the
+       partitions' budgets must follow the delay that the top gives
+     - flat timing (``make flat-timing``)
+     - fails
+   * - P4
+     - The slice's smallest SRAMs (6.08 um wide) met only one or two of the
+       partition grid's M5 straps, 5.4 um apart, and static IR drop reached
+       3.40% against 1%.
+     - high
+     - the SRAM grid has M5 straps of its own at 1.08 um
+     - sign-off ``ir`` of the slice
+     - fails on the recorded run, which predates the fix
 
 3 Checked and found sound
 =========================

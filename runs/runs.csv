@@ -34,3 +34,14 @@ so_elig_4,ats_elig,signoff,0.0068,0.000,0.0083,0,0,2126.8,0.521,first_full_pass.
 top_route_3b,ats_top,6_final,,,,0,0,,,first_full_pass.rst
 top_final_1,ats_top,6_final,-0.7483,-17.468,-0.0327,0,0,,,first_full_pass.rst
 top_place_7,ats_top,5_1_global_route,-0.0646,-0.254,-0.0106,0,n/a,,,top_ingress_placement.rst
+cts_3,ats_slice,8_cts,0.0113,0.000,0.0100,n/a,n/a,,,partition_rebuild.rst
+cts_3,ats_elig,8_cts,0.0058,0.000,0.0101,n/a,n/a,,,partition_rebuild.rst
+grt_3,ats_slice,9_global_route,0.0059,0.000,0.0100,0,n/a,,,partition_rebuild.rst
+grt_3,ats_elig,9_global_route,0.0051,0.000,0.0096,0,n/a,,,partition_rebuild.rst
+route_2,ats_slice,11_final,0.0014,0.000,0.0026,0,0,5268.8,0.555,partition_rebuild.rst
+route_2,ats_elig,11_final,0.0173,0.000,0.0073,0,0,2181.7,0.519,partition_rebuild.rst
+so_elig_5,ats_elig,signoff,0.0152,0.000,0.0092,0,0,2100.2,0.519,partition_rebuild.rst
+so_elig_6,ats_elig,signoff,0.0173,0.000,0.0073,0,0,2097.5,0.519,partition_rebuild.rst
+so_slice_1,ats_slice,signoff,0.0014,0.000,0.0026,0,0,5201.4,0.555,partition_rebuild.rst
+so_slice_2,ats_slice,signoff,0.0014,0.000,0.0026,0,0,5201.4,0.555,partition_rebuild.rst
+top_final_2,ats_top,6_final,-0.7483,-17.468,-0.0327,0,0,,,partition_rebuild.rst

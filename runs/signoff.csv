@@ -6,15 +6,53 @@ ats_elig,bench_link_busy_to_ns,4159.6
 ats_elig,bench_release_latency_cycles,6
 ats_elig,bench_slice_extracts_per_kcycle,500
 ats_elig,bench_slice_inserts_per_kcycle,500
-ats_elig,cell_area_um2,2126.76
+ats_elig,cell_area_um2,2097.49
 ats_elig,core_area_um2,14482.7
 ats_elig,die_area_um2,14775
 ats_elig,excepted_endpoints,0
 ats_elig,exceptions,1
-ats_elig,hold_slack_ns,0.00833
+ats_elig,hold_slack_ns,0.007314
 ats_elig,period_ns,1.111
-ats_elig,power_mw,80.7564
-ats_elig,setup_slack_ns,0.006761
+ats_elig,power_mw,80.7725
+ats_elig,setup_slack_ns,0.017277
 ats_elig,synth_cells,14356
 ats_elig,timed_endpoints,8292
-ats_elig,wire_length_um,130674
+ats_elig,wire_length_um,129338
+ats_slice,bench_cycles,7109
+ats_slice,bench_desc_per_kcycle,1000
+ats_slice,bench_link_busy_from_ns,897.7
+ats_slice,bench_link_busy_to_ns,4159.6
+ats_slice,bench_release_latency_cycles,6
+ats_slice,bench_slice_extracts_per_kcycle,500
+ats_slice,bench_slice_inserts_per_kcycle,500
+ats_slice,cell_area_um2,5201.36
+ats_slice,core_area_um2,14255.7
+ats_slice,die_area_um2,14520.3
+ats_slice,excepted_endpoints,0
+ats_slice,exceptions,1
+ats_slice,hold_slack_ns,0.002649
+ats_slice,period_ns,1.111
+ats_slice,power_mw,48.3743
+ats_slice,setup_slack_ns,0.001353
+ats_slice,synth_cells,24868
+ats_slice,timed_endpoints,31896
+ats_slice,wire_length_um,219019
+ats_top,bench_cycles,7109
+ats_top,bench_desc_per_kcycle,1000
+ats_top,bench_link_busy_from_ns,897.7
+ats_top,bench_link_busy_to_ns,4159.6
+ats_top,bench_release_latency_cycles,6
+ats_top,bench_slice_extracts_per_kcycle,500
+ats_top,bench_slice_inserts_per_kcycle,500
+ats_top,cell_area_um2,1636.75
+ats_top,core_area_um2,86894.5
+ats_top,die_area_um2,86894.5
+ats_top,excepted_endpoints,0
+ats_top,exceptions,2
+ats_top,hold_slack_ns,-0.035468
+ats_top,period_ns,1.111
+ats_top,power_mw,83.4436
+ats_top,setup_slack_ns,-0.748279
+ats_top,synth_cells,7677
+ats_top,timed_endpoints,11650
+ats_top,wire_length_um,181758

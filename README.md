@@ -16,36 +16,41 @@ partition at the west, the four slices around the spine, the top's logic in
 the west and east regions and the channels, and the M8 and M9 supply mesh
 over all of it.
 
-**Status: not signed off.** No level has a whole sign-off run that gives
-SIGNOFF PASS. What is open is listed below and, item by item, in
-`signoff/pending`.
+**Status: not signed off.** Every level has a whole sign-off run, and none
+gives SIGNOFF PASS. The eligibility partition and the slice each have one
+open check, and the top has several. What is open is listed below and,
+item by item, in `signoff/pending`.
 
 ## Targets and results
 
-The RTL is frozen at commit 2a15b34. The figures below come from that RTL
-and the flow of commit 51403c0, in the runs named beside them (records in
-`runs/`, sign-off figures in `runs/signoff.csv`). Timing is at the slow
-corner with the 5% derates (10% on the typical-only SRAM views) and 35 ps
-of setup uncertainty, unless marked fast. Figures that pass through an SRAM
-or partition view are estimates.
+The RTL is frozen at commit 2a15b34. The partitions' figures come from the
+flow of commit 6d20959 (runs `route_2`, `so_elig_6`, `so_slice_2`), and the
+top's from the placement and routing of commit 51403c0 with the
+pin-clearance stage of commit c2ca0f6, on the partitions' views of this
+pass (runs `top_final_2`, `so_top_1`, `own_1`). Records are in `runs/`,
+sign-off figures in `runs/signoff.csv`. Timing is at the slow corner with
+the 5% derates (10% on the typical-only SRAM views) and 35 ps of setup
+uncertainty, unless marked fast. Figures that pass through an SRAM or
+partition view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | eligibility +6.8 ps (extracted); slice +14.5 ps (global route); top -748.3 ps (extracted, partitions by their views) | so_elig_4, grt_2, top_final_1 |
-| Hold at SS and FF | slack of at least 0 | eligibility +8.3 ps (fast, extracted); slice +9.9 ps (global route); top -32.7 ps (slow, extracted) | so_elig_4, grt_2, top_final_1 |
-| Partition insertion | about 220 ps, types within 10 ps | slice 230.7 ps, eligibility 224.4 ps (placement parasitics); 240.8 and 237.3 ps in their views | cts_2 |
-| Insertion from `clk` | at most 595 ps | not yet measured on routed databases | |
-| Flat skew | at most 100 ps | not yet measured on routed databases | |
-| Hold buffers | at most 10% of cell area | eligibility 4.8%, top 3.2%, slice 7,013 buffers (share not yet measured) | so_elig_4, top_cts_4 |
-| SLVT | at most 32% of cells | eligibility 12.0% | own check on so_elig_4's database |
-| Utilization (routed) | 54% slice, 52% eligibility | eligibility 52.1% (sign-off), 51.5% (own check, fill and taps left out) | so_elig_4 |
-| Top channels and outline | at most 12 um, 2:1 | 12.000 um widest, 2.000 | checks_placed |
-| Routing | M1-M6 partitions, M1-M7 top | eligibility clean (0 router markers, DRC passes); top clean (0 router markers after 16 iterations); slice in detailed routing | so_elig_4, top_route_3 |
-| Static IR drop | 1% partition, 2% top | eligibility 0.99% | so_elig_4 |
-| Scan chains | at most 400 flops | 93 chains; eligibility shift passes on its routed netlist (6 chains, longest 260) | own check |
+| Setup at 900 MHz | slack of at least 0 | eligibility +17.3 ps; slice +1.4 ps; top -748.3 ps | so_elig_6, so_slice_2, so_top_1 |
+| Hold at SS and FF | slack of at least 0 | eligibility +7.3 ps (fast); slice +2.6 ps (fast); top -35.5 ps, flat -47.9 ps in shift (fast) | so_elig_6, so_slice_2, so_top_1, own_1 |
+| Partition insertion | about 220 ps, types within 10 ps | slice 230.6 ps, eligibility 225.5 ps (placement parasitics) | cts_3 |
+| Partition pins from the top | within 10 ps | 281.5 to 304.1 ps (22.6 ps apart) against a 220 ps budget | own_1 |
+| Insertion from `clk` | at most 595 ps | 562.9 ps, 591.1 ps with derates | own_1 |
+| Flat skew | at most 100 ps | 114.0 ps, 164.5 ps with derates (fast 77.2 and 108.6 ps) | own_1 |
+| Hold buffers | at most 10% of cell area | slice 3.96%, eligibility 4.06%, top 3.58% | own_1 |
+| SLVT | at most 32% of cells | slice 14.6%, eligibility 12.3%, top 0.1% | own_1 |
+| Utilization (routed) | 54% slice, 52% eligibility | slice 55.0% (over), eligibility 51.4% | own_1 |
+| Top channels and outline | at most 12 um, 2:1 | 12.000 um widest, 2.000 | own_1 |
+| Routing | M1-M6 partitions, M1-M7 top | every level routed with 0 router markers; drc and lvs pass on both partitions | route_2, so_elig_6, so_slice_2, so_top_1 |
+| Static IR drop | 1% partition, 2% top | eligibility 0.89%; slice 3.40%; top 5.79% | so_elig_6, so_slice_2, so_top_1 |
+| Scan chains | at most 400 flops | 93 chains, longest 380; every flop on a chain; shift passes flat through the top | own_1 |
 | Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_func3 |
 | Release latency | at most 6 cycles | 6 | so_func3 |
-| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines and branches (top); eligibility passes both at its own level | so_func3, so_elig_4 |
+| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines and branches (top); both partitions pass both at their own level | so_func3, so_elig_6, so_slice_2 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
 ## Closed and open
@@ -53,20 +58,30 @@ or partition view are estimates.
 Closed: the specification, interface and design review; the reference model
 and its vectors; the full RTL, frozen; the testbench with all eleven runs
 passing, every mutant of the draw caught and full line and branch coverage,
-run in CI; the sorter depth trial; constraints by level and mode; synthesis,
-floorplan, grid, scan and placement of every level; the eligibility
-partition routed to GDS with its hand-off views, whose whole sign-off run
-gives SIGNOFF OPEN (26 checks pass, gatesim and electrical open); CI on a
+run in CI; constraints by level and mode; synthesis, floorplan, grid, scan,
+placement, clock tree, routing and GDS of every level, with the hand-off
+views from the Makefile; a whole sign-off run of every level; the project's
+own checks on the routed levels (scan shift through all 93 chains, flat
+timing, the clock report, targets and the four-state reset run); CI on a
 clean clone.
 
-Open, each listed in `signoff/pending`: detailed routing of the slice and of
-the top, and with it their GDS, views and whole sign-off runs; the top's
-setup on routed parasitics (data nets between the west region and the spine
-go round the eligibility partition through the south channel); the
-eligibility partition's four unbuffered output ports and the gate-level
-shift run, which reads back table words written
-with chain data when `scan_en` falls (design review item P2, an RTL fix);
-flat timing and the clock report on the routed levels.
+Open, each listed in `signoff/pending` or in the run records:
+
+- Eligibility partition: the gate-level shift run reads back table words
+  written with chain data when `scan_en` falls (design review item P2).
+- Slice: static IR drop of 3.40% at its smallest SRAMs, and utilization of
+  55.0% against 54%. The SRAM grid now has straps of its own (commit
+  90df77f), which the slice's recorded run predates.
+- Top: setup -748.3 ps, because the ingress FIFO is placed west of the
+  eligibility partition and read east of it. A placement change (commit
+  e39f5cf) brought setup to -64.6 ps at global route, but the top has not
+  been routed with it. Also open at the top: hold -35.5 ps, 310 pins over
+  the slew limit (no repair after global routing), IR drop 5.79% with one
+  VSS feed point off its strap, one clock pin at 130 ps of slew, the drc
+  markers listed in `signoff/pending`, the slice's routed LEF, which differs
+  from the one the top was built on, the partition pins' 22.6 ps spread
+  and their arrival at about 300 ps against the partitions' 220 ps budget,
+  and the flat skew of 114 ps.
 
 ## Documents
 
