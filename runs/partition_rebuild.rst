@@ -147,3 +147,108 @@ apart, so a 6.08 um register file met one or two of them. The SRAM grid now
 has M5 straps of its own at 1.08 um (commit 90df77f): six per supply net
 over the 6.08 um files and sixteen over the 16.7 um SRAMs, each joined to
 the M6 straps above.
+
+The slice was built again with that grid and the flow of commit ca85823,
+from synthesis, in a separate build folder of a worktree (run
+``route_3``), so that the top's runs could go on reading the slice of
+``route_2``. Two crashes of its clock-tree stage came first: deleting the
+one buffer that the reorder leaves without a load crashed the following
+``repair_design`` on a stale pin, whether the database or the timer deleted
+it. The same stage without the deletion ran through, so such buffers are
+now removed at the start of the global-route stage, before the SDC builds
+the timing graph. That change also ended a fault by which the reorder had
+written its chain listing to a file named after a pointer.
+
+The table compares the two slices.
+
+=============================  ==================  ==================
+Slice                          ``so_slice_2``      ``so_slice_3``
+=============================  ==================  ==================
+static IR drop, VDD / VSS      3.40% / 2.84%       0.72% / 0.80%
+setup                          +1.4 ps             +13.3 ps
+hold (fast)                    +2.6 ps             +3.9 ps
+hold buffers                   2,826               2,632
+detailed route                 62 min, 0 markers   58 min, 0 markers
+utilization (own check)        55.0%               54.9%
+verdict                        SIGNOFF OPEN (ir)   SIGNOFF PASS
+=============================  ==================  ==================
+
+``so_slice_3`` passed all 26 checks that apply. It ran in the worktree,
+outside the project folder, so its ``lock`` check found no lock to compare
+and gave N/A. The same limit files pass ``lock`` in the project folder (a
+``--only lock`` run). The top's runs of this pass read the slice of
+``route_2``, not this one.
+
+7 Top on the partitions' new views
+==================================
+
+The top was not placed or routed again. Its databases from the first pass
+(commit 51403c0) were marked newer than the partitions' new views by
+touching them in stage order, and the stream, extraction, timing and views
+were made again with ``make gds-top final-timing-top views-top``
+(run ``top_final_2``). Extracted timing did not move (setup -748.3 ps,
+hold -32.7 ps), because the worst paths lie in the top.
+
+A partial sign-off run found 60 shorts between VSS and the west link pins
+on M4, in ``routing`` and in ``lvs``::
+
+   fail shorts: 60 shorts: VSS to ing_data[9] on M4 at 0.300 40.488 um, ...
+
+The grid's first M5 strap stands at x = 0.3 um, and its M2-to-M5 via stack
+on each row lands on M4 under the edge pins, which ``pins.tcl`` placed
+clear of straps but not of vias. A stage after detailed routing
+(``pin_clearance.tcl``) now removes each supply via that touches a pin's
+layer within 0.1 um of an edge pin: 288 vias on the routed top. The pin
+stage also clears such vias from now on. The whole run ``so_top_1`` then
+passed ``routing``, ``lvs`` and ``drc`` (0 violations in 177 of the 882
+windows, 89,480 markers in the 18 rules that stock blocks break), but its
+verdict was SIGNOFF FAIL, because ``signoff/pending`` still held a row for
+``drc``. Its open checks are listed below, and ``so_top_2`` runs again with
+the row taken out.
+
+============  ==================================================================
+Check         Open item in ``so_top_1``
+============  ==================================================================
+slack         setup -748.3 ps (ingress FIFO in the west region, read east of
+              u_elig), hold -35.5 ps (``scan_in[92]`` to a scan input)
+electrical    310 pins over the 320 ps slew limit, worst 1.19 ns, and 4 over
+              the capacitance limit: no repair after global routing
+ir            5.79% on VDD against 2%; the VSS feed point at M9 (38.44,
+              24.22) lies on no VSS wire
+clocks        130.45 ps of slew at ``u_response.rsp_data[20]/CLK`` (typical)
+macros        the slice's routed LEF differs from its global-route LEF, on
+              which the top was built, in the implant obstructions
+levels        neither partition passes a whole run
+============  ==================================================================
+
+8 Own checks
+============
+
+The project's checks ran on the final databases, netlists and SPEF of all
+three levels (run ``own_1``: ``make flat-timing clock-report``, the scan
+check of each level, ``scripts/xprop.sh`` and the target check).
+
+===================================  ===========================================
+Check                                Result
+===================================  ===========================================
+scan shift, slice                    PASS, 20 chains, longest 380
+scan shift, eligibility partition    PASS, 6 chains, longest 260
+scan shift, top, flat                PASS, 93 chains, 34,367 of 34,367 flops
+four-state run after reset           PASS
+insertion from ``clk``               PASS, 562.9 ps, 591.1 ps with derates
+flat skew                            FAIL, 114.0 ps, 164.5 ps with derates
+hold buffer share                    PASS, 3.96%, 4.06% and 3.58%
+SLVT share                           PASS, 14.6%, 12.3% and 0.1%
+utilization                          FAIL for the slice (55.0% against 54%);
+                                     51.4% for the eligibility partition
+top channels and outline             PASS, 12.000 um widest, 2.000
+flat timing, func and shift          FAIL, setup -748.3 ps, hold -47.9 ps
+                                     (shift, fast)
+partition budgets                    FAIL, clock pins at 281.5 to 304.1 ps
+                                     against the budget's 220 ps
+===================================  ===========================================
+
+The partition pins arrive 22.6 ps apart, slices 0 and 2 early, and 61 to
+84 ps later than the partitions' SDCs assume. Together with about 75 ps of
+spread inside each slice this gives the flat skew. It is design review
+item P3.

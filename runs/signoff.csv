@@ -25,18 +25,18 @@ ats_slice,bench_link_busy_to_ns,4159.6
 ats_slice,bench_release_latency_cycles,6
 ats_slice,bench_slice_extracts_per_kcycle,500
 ats_slice,bench_slice_inserts_per_kcycle,500
-ats_slice,cell_area_um2,5201.36
+ats_slice,cell_area_um2,5186.59
 ats_slice,core_area_um2,14255.7
 ats_slice,die_area_um2,14520.3
 ats_slice,excepted_endpoints,0
 ats_slice,exceptions,1
-ats_slice,hold_slack_ns,0.002649
+ats_slice,hold_slack_ns,0.003906
 ats_slice,period_ns,1.111
-ats_slice,power_mw,48.3743
-ats_slice,setup_slack_ns,0.001353
+ats_slice,power_mw,48.3631
+ats_slice,setup_slack_ns,0.013316
 ats_slice,synth_cells,24868
 ats_slice,timed_endpoints,31896
-ats_slice,wire_length_um,219019
+ats_slice,wire_length_um,219253
 ats_top,bench_cycles,7109
 ats_top,bench_desc_per_kcycle,1000
 ats_top,bench_link_busy_from_ns,897.7
