@@ -71,8 +71,7 @@ proc remove_unloaded_buffers {} {
   puts "scan reorder: $removed buffers without a load removed"
 }
 
-# Pins move through the timer's network edits, so that its graph follows.
-# Moved in the database alone, a later repair_design crashed on a stale pin.
+# Pins move through the timer's network edits, so that its graph follows
 proc scan_connect {term net} {
   if {[string match *dbBTerm* $term]} {
     $term disconnect

@@ -62,10 +62,10 @@ and its vectors; the full RTL, frozen; the testbench with all eleven runs
 passing, every mutant of the draw caught and full line and branch coverage,
 run in CI; constraints by level and mode; synthesis, floorplan, grid, scan,
 placement, clock tree, routing and GDS of every level, with the hand-off
-views from the Makefile; a whole sign-off run of every level; the project's
-own checks on the routed levels (scan shift through all 93 chains, flat
-timing, the clock report, targets and the four-state reset run); CI on a
-clean clone.
+views from the Makefile; a whole sign-off run of every level; scan shift
+through all 93 chains and the four-state reset run on the routed netlists;
+CI on a clean clone. Flat timing, the clock report and the target check
+run on the routed levels and fail on the items below.
 
 Open, each listed in `signoff/pending` or in the run records:
 
@@ -80,8 +80,8 @@ Open, each listed in `signoff/pending` or in the run records:
   e39f5cf) brought setup to -64.6 ps at global route, but the top has not
   been routed with it. Also open at the top: hold -35.5 ps, 310 pins over
   the slew limit (no repair after global routing), IR drop 5.79% with one
-  VSS feed point off its strap, one clock pin at 130 ps of slew, the drc
-  markers listed in `signoff/pending`, the slice's routed LEF, which differs
+  VSS feed point off its strap, one clock pin at 130 ps of slew, the
+  slice's routed LEF, which differs
   from the one the top was built on, the partition pins' 22.6 ps spread
   and their arrival at about 300 ps against the partitions' 220 ps budget,
   and the flat skew of 114 ps.
