@@ -1,6 +1,6 @@
-==============================================
+========================================================
 Partition rebuild: clock rules, scan order, port buffers
-==============================================
+========================================================
 
 Both partitions were built again from the frozen RTL (commit 2a15b34) with
 ``make views-LEVEL`` at 6 threads, on the flow of commits 1226c66 and
@@ -14,7 +14,7 @@ Figures are at the slow corner unless marked fast.
 ========================
 
 The first pass routed the slice for more than six hours at 6 threads
-without ending (runs ``route_1`` of the slice, stopped with the session).
+without ending, and the run stopped with the session.
 Its marker counts per iteration were::
 
    13746 2633 2184 287 182 70 23 14
@@ -203,11 +203,11 @@ stage also clears such vias from now on. The whole run ``so_top_1`` then
 passed ``routing``, ``lvs`` and ``drc`` (0 violations in 177 of the 882
 windows, 89,480 markers in the 18 rules that stock blocks break), but its
 verdict was SIGNOFF FAIL, because ``signoff/pending`` still held a row for
-``drc``. Its open checks are listed below, and ``so_top_2`` runs again with
-the row taken out.
+``drc``. With the row taken out, ``so_top_2`` gave SIGNOFF OPEN: 23 checks
+passed, and the six below are open, with the same figures in both runs.
 
 ============  ==================================================================
-Check         Open item in ``so_top_1``
+Check         Open item in ``so_top_2``
 ============  ==================================================================
 slack         setup -748.3 ps (ingress FIFO in the west region, read east of
               u_elig), hold -35.5 ps (``scan_in[92]`` to a scan input)
@@ -218,7 +218,9 @@ ir            5.79% on VDD against 2%; the VSS feed point at M9 (38.44,
 clocks        130.45 ps of slew at ``u_response.rsp_data[20]/CLK`` (typical)
 macros        the slice's routed LEF differs from its global-route LEF, on
               which the top was built, in the implant obstructions
-levels        neither partition passes a whole run
+levels        neither partition that the top merges passes a whole run: the
+              eligibility partition is open on gatesim, and the slice of
+              ``route_2`` was open on ir
 ============  ==================================================================
 
 8 Own checks
@@ -252,3 +254,22 @@ The partition pins arrive 22.6 ps apart, slices 0 and 2 early, and 61 to
 84 ps later than the partitions' SDCs assume. Together with about 75 ps of
 spread inside each slice this gives the flat skew. It is design review
 item P3.
+
+9 Not run, and seen
+===================
+
+* The top was not placed or routed again on the partitions' new views, nor
+  with the placement change of ``runs/top_ingress_placement.rst``. Its
+  databases were touched in stage order so that make takes them as newer
+  than the views. A clean ``make signoff`` builds the top from synthesis.
+* The eligibility partition was not built again with the SRAM grid change
+  or the last scan reorder changes.
+* The own checks and the top's runs read the slice of ``route_2``. Flat
+  timing, the clock report and the top's sign-off run were not repeated on
+  the slice of ``route_3``.
+* The top's power figure differed between three runs on the same database:
+  196.2 mW (partial run), 83.4 mW (``so_top_1``) and 276.9 mW
+  (``so_top_2``). The cause was not looked into. The partitions' figures
+  repeated within 0.1 mW.
+* The two partitions of this pass were built from different commits, and
+  each build folder's stamps follow its own flow.

@@ -50,3 +50,4 @@ own_1,ats_top,own_checks,-0.7483,-17.471,-0.0479,n/a,n/a,,,partition_rebuild.rst
 route_3,ats_slice,11_final,0.0133,0.000,0.0039,0,0,5254.1,0.554,partition_rebuild.rst
 slice_ir,ats_slice,signoff ir,,,,,,,,partition_rebuild.rst
 so_slice_3,ats_slice,signoff,0.0133,0.000,0.0039,0,0,5186.6,0.554,partition_rebuild.rst
+so_top_2,ats_top,signoff,-0.7483,-17.468,-0.0355,0,0,1636.8,,partition_rebuild.rst

@@ -51,7 +51,7 @@ ats_top,excepted_endpoints,0
 ats_top,exceptions,2
 ats_top,hold_slack_ns,-0.035468
 ats_top,period_ns,1.111
-ats_top,power_mw,83.4436
+ats_top,power_mw,276.941
 ats_top,setup_slack_ns,-0.748279
 ats_top,synth_cells,7677
 ats_top,timed_endpoints,11650
