@@ -4,9 +4,14 @@ include = ["signoff/ats_top.limits.toml", "signoff/ats_top.bumps.toml"]
 design = "designs/ats_top.json"
 patience = 4
 
+# The database that the run judges: the final one, or a stage's, as in
+# `signoff run signoff/ats_top.toml --only gatesim -D stage=4_2_cts_repair`.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ats_top/1_synth.v"
-odb = "build/ats_top/6_final.odb"
+odb = "build/ats_top/$stage.odb"
 gds = "build/ats_top/6_final.gds"
 
 [[mode]]

@@ -339,22 +339,26 @@ proc scan_chain {k} {
   return [list $head $flops $tail]
 }
 
-# The sink on a net that leads to a port through buffers only
-proc scan_tail_sink {net bterm} {
-  foreach candidate [$net getBTerms] {
-    if {$candidate eq $bterm} {
-      return $candidate
+# The pin where the port's own path begins, walking back from the port
+# through buffers whose output has no other load. The chain's last flop
+# can also drive function (u_response's dsc_valid register does), so only
+# this private path may move to the new last flop.
+proc scan_tail_sink {bterm} {
+  set sink $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {[scan_tail_sink $output $bterm] ne ""} {
-        return $iterm
-      }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads != 1} {
+      break
     }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
   }
-  return ""
+  return $sink
 }
 
 # Clock drivers from the root down to the driver of a net, with the
@@ -418,7 +422,7 @@ proc order_chains_by_leaf {allowance corner} {
     lassign $chain head flops tail
     lassign $tail tail_net out_bterm
     set last_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail_sink [scan_tail_sink $last_net $out_bterm]
+    set tail_sink [scan_tail_sink $out_bterm]
 
     set groups [dict create]
     foreach inst $flops {
