@@ -42,7 +42,7 @@ $(1)_ORFS = $(BUILD)/$(1)/synth/results/asap7/$(1)/base
 $(1)_CLOCKED_ENV = $$($(1)_ENV) CORNERS="slow fast"
 
 .PHONY: synth-$(2) floorplan-$(2) pdn-$(2) tap-$(2) scan-$(2) global-place-$(2) place-$(2)
-.PHONY: cts-$(2) global-route-$(2) route-$(2) final-$(2) views-$(2) images-$(2)
+.PHONY: cts-$(2) global-route-$(2) equiv-$(2) route-$(2) final-$(2) views-$(2) images-$(2)
 
 synth-$(2):
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -94,7 +94,14 @@ global-route-$(2): cts-$(2)
 	  $(BUILD)/$(1)/8_cts.stamp $(COMMON_TCL) flow/common/global_route.tcl flow/common/scan_reorder.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/global_route.tcl
 
-route-$(2): global-route-$(2)
+# Detailed routing starts only on a netlist that the sign-off command's
+# equivalence check proves equal to synthesis (scan_en at 0).
+equiv-$(2): global-route-$(2)
+	@$(RUN_STAGE) $(BUILD)/$(1)/9_equiv.stamp $(BUILD)/$(1)/equiv/report.json $(BUILD)/$(1)/logs/9_equiv.log \
+	  $(BUILD)/$(1)/9_global_route.stamp $(BUILD)/$(1)/1_synth.stamp signoff/$(1).toml -- \
+	  signoff run signoff/$(1).toml --only equiv -D stage=9_global_route --out $(BUILD)/$(1)/equiv
+
+route-$(2): global-route-$(2) equiv-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/10_detail_route.stamp $(BUILD)/$(1)/10_detail_route.odb $(BUILD)/$(1)/logs/10_detail_route.log \
 	  $(BUILD)/$(1)/9_global_route.stamp $(COMMON_TCL) flow/common/detail_route.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/detail_route.tcl

@@ -1,9 +1,14 @@
 include = "signoff/ats_elig.limits.toml"
 design = "designs/ats_elig.json"
 
+# The database that the run judges: the final one, or a stage's, as in
+# `signoff run signoff/ats_elig.toml --only equiv -D stage=9_global_route`.
+[vars]
+stage = "11_final"
+
 [files]
 synth = "build/ats_elig/1_synth.v"
-odb = "build/ats_elig/11_final.odb"
+odb = "build/ats_elig/$stage.odb"
 gds = "build/ats_elig/11_final.gds"
 
 [[mode]]

@@ -1,9 +1,14 @@
 include = "signoff/ats_slice.limits.toml"
 design = "designs/ats_slice.json"
 
+# The database that the run judges: the final one, or a stage's, as in
+# `signoff run signoff/ats_slice.toml --only equiv -D stage=9_global_route`.
+[vars]
+stage = "11_final"
+
 [files]
 synth = "build/ats_slice/1_synth.v"
-odb = "build/ats_slice/11_final.odb"
+odb = "build/ats_slice/$stage.odb"
 gds = "build/ats_slice/11_final.gds"
 
 [[mode]]

@@ -31,19 +31,24 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: views-check-top synth-top floorplan-top place-top timing-top image-top
+.PHONY: views-check-top
 
 views-check-top:
 	@test -n "$(filter %/ats_slice.lef,$(TOP_BLOCK_LEFS))" -a -n "$(filter %/ats_elig.lef,$(TOP_BLOCK_LEFS))" \
 	  -a -n "$(filter %/ats_slice_slow.lib,$(TOP_BLOCK_LIBS))" -a -n "$(filter %/ats_elig_slow.lib,$(TOP_BLOCK_LIBS))" \
 	  || { echo "top: partition views missing in $(TOP_VIEWS)"; exit 1; }
 
-$(TOP_SYNTH_DIR)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk $(CURDIR)/flow/common/synth.mk \
-    $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) | views-check-top
-	$(TOP_ORFS) synth
-	cp $(TOP_SYNTH_DIR)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+# Like the partitions' stages, each top stage reruns when the content of
+# its inputs or its command changes (scripts/run_stage.sh), and a stage's
+# stamp is an input of the next.  The ORFS results are cleared first, since
+# ORFS itself goes by file dates.
+TOP_STAGE = scripts/run_stage.sh
 
-synth-top: $(TOP_SYNTH_DIR)/1_synth.odb
+synth-top: views-check-top
+	@mkdir -p $(TOP_BUILD)/logs
+	@$(TOP_STAGE) $(TOP_BUILD)/1_synth.stamp $(TOP_SYNTH_DIR)/1_synth.odb $(TOP_BUILD)/logs/1_synth.log \
+	  $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk $(CURDIR)/flow/common/synth.mk $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) -- \
+	  sh -c 'rm -rf $(TOP_BUILD)/orfs/results $(TOP_BUILD)/orfs/logs && $(TOP_ORFS) synth && cp $(TOP_SYNTH_DIR)/1_2_yosys.v $(TOP_BUILD)/1_synth.v'
 
 # ------------------------------------------------------------ CI synthesis
 # The partitions are black boxes with their RTL's ports, so a clean
@@ -67,45 +72,61 @@ synth-top-ci:
 
 # ------------------------------------------------------------ stages
 # Each stage reads the database of the one before and writes its own.
-TOP_ENV = cd $(CURDIR) && \
-	TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_SYNTH_DIR=$(TOP_SYNTH_DIR) \
-	TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
-	TOP_THREADS=$(TOP_THREADS)
+TOP_RUN = env TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_SYNTH_DIR=$(TOP_SYNTH_DIR) \
+	TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" TOP_THREADS=$(TOP_THREADS) \
+	$(if $(TOP_ROUTE_ITERATIONS),TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
+# $(1) stage, $(2) make target before it, $(3) stamp before it, $(4) script,
+# $(5) more inputs
 define top_stage
-$(TOP_BUILD)/$(1).odb: $(2) $(TOP_FLOW)/$(3).tcl $(TOP_FLOW)/common.tcl
+top-$(1): $(2)
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/$(3).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@$(TOP_STAGE) $(TOP_BUILD)/$(1).stamp $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/logs/$(1).log \
+	  $(3) $(TOP_FLOW)/$(4).tcl $(TOP_FLOW)/common.tcl $(5) -- \
+	  $(TOP_RUN) openroad -no_init -exit $(TOP_FLOW)/$(4).tcl
+.PHONY: top-$(1)
 endef
 
-$(eval $(call top_stage,2_1_floorplan,$(TOP_SYNTH_DIR)/1_synth.odb,floorplan))
-$(eval $(call top_stage,2_2_grid,$(TOP_BUILD)/2_1_floorplan.odb,grid))
-$(eval $(call top_stage,2_3_pins,$(TOP_BUILD)/2_2_grid.odb,pins))
-$(eval $(call top_stage,2_4_taps,$(TOP_BUILD)/2_3_pins.odb,taps))
-$(eval $(call top_stage,2_5_scan,$(TOP_BUILD)/2_4_taps.odb,scan))
-$(eval $(call top_stage,3_3_detail_place,$(TOP_BUILD)/2_5_scan.odb $(TOP_SDC),place))
+TOP_VIEW_FILES = $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS)
+$(eval $(call top_stage,2_1_floorplan,synth-top,$(TOP_BUILD)/1_synth.stamp,floorplan,$(TOP_VIEW_FILES)))
+$(eval $(call top_stage,2_2_grid,top-2_1_floorplan,$(TOP_BUILD)/2_1_floorplan.stamp,grid))
+$(eval $(call top_stage,2_3_pins,top-2_2_grid,$(TOP_BUILD)/2_2_grid.stamp,pins))
+$(eval $(call top_stage,2_4_taps,top-2_3_pins,$(TOP_BUILD)/2_3_pins.stamp,taps))
+$(eval $(call top_stage,2_5_scan,top-2_4_taps,$(TOP_BUILD)/2_4_taps.stamp,scan))
+$(eval $(call top_stage,3_3_detail_place,top-2_5_scan,$(TOP_BUILD)/2_5_scan.stamp,place,$(TOP_SDC)))
 
 # ------------------------------------------------------------ reports
-$(TOP_BUILD)/reports/3_3_detail_place_%.rpt: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/timing.tcl \
-    $(CURDIR)/constraints/ats_top_%.sdc
-	$(TOP_ENV) TOP_MODE=$* TOP_STAGE=3_3_detail_place openroad -no_init -exit $(TOP_FLOW)/timing.tcl \
-	  > $(TOP_BUILD)/logs/3_4_timing_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/3_4_timing_$*.log; exit 1; }
+top-timing-%: top-3_3_detail_place
+	@$(TOP_STAGE) $(TOP_BUILD)/3_4_timing_$*.stamp $(TOP_BUILD)/reports/3_3_detail_place_$*.rpt \
+	  $(TOP_BUILD)/logs/3_4_timing_$*.log \
+	  $(TOP_BUILD)/3_3_detail_place.stamp $(TOP_FLOW)/timing.tcl $(CURDIR)/constraints/ats_top_$*.sdc -- \
+	  $(TOP_RUN) TOP_MODE=$* TOP_STAGE=3_3_detail_place openroad -no_init -exit $(TOP_FLOW)/timing.tcl
 
-$(TOP_BUILD)/ats_top_placed.png: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py
-	$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/3_5_image.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/3_5_image.log; exit 1; }
-	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_3_detail_place.shapes $@
+image-top: top-3_3_detail_place
+	@$(TOP_STAGE) $(TOP_BUILD)/3_5_image.stamp $(TOP_BUILD)/ats_top_placed.png $(TOP_BUILD)/logs/3_5_image.log \
+	  $(TOP_BUILD)/3_3_detail_place.stamp $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py -- \
+	  sh -c '$(TOP_RUN) openroad -no_init -exit $(TOP_FLOW)/image.tcl && \
+	    $(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_3_detail_place.shapes $(TOP_BUILD)/ats_top_placed.png'
 
 # ------------------------------------------------------------ clock tree and routing
-$(eval $(call top_stage,4_2_cts_repair,$(TOP_BUILD)/3_3_detail_place.odb $(TOP_SDC) $(wildcard $(TOP_FLOW)/clock_*.tcl),cts))
-$(eval $(call top_stage,5_3_route,$(TOP_BUILD)/4_2_cts_repair.odb,route))
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_3_route.odb,pin_clearance))
+# Detailed routing starts only on a netlist that the sign-off command's
+# equivalence check proves equal to synthesis (scan_en at 0).
+$(eval $(call top_stage,4_2_cts_repair,top-3_3_detail_place,$(TOP_BUILD)/3_3_detail_place.stamp,cts,$(TOP_SDC) $(wildcard $(TOP_FLOW)/clock_*.tcl)))
+$(eval $(call top_stage,5_2_repair,top-4_2_cts_repair,$(TOP_BUILD)/4_2_cts_repair.stamp,grt,$(TOP_SDC)))
 
-$(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/final_timing.tcl \
-    $(CURDIR)/constraints/ats_top_%.sdc
-	$(TOP_ENV) TOP_MODE=$* openroad -no_init -exit $(TOP_FLOW)/final_timing.tcl \
-	  > $(TOP_BUILD)/logs/6_timing_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_timing_$*.log; exit 1; }
+equiv-top: top-5_2_repair
+	@$(TOP_STAGE) $(TOP_BUILD)/5_2_equiv.stamp $(TOP_BUILD)/equiv/report.json $(TOP_BUILD)/logs/5_2_equiv.log \
+	  $(TOP_BUILD)/5_2_repair.stamp $(TOP_BUILD)/1_synth.stamp $(CURDIR)/signoff/ats_top.toml -- \
+	  signoff run signoff/ats_top.toml --only equiv -D stage=5_2_repair --out $(TOP_BUILD)/equiv
+.PHONY: equiv-top
+
+$(eval $(call top_stage,5_3_route,equiv-top,$(TOP_BUILD)/5_2_repair.stamp,route))
+$(eval $(call top_stage,6_final,top-5_3_route,$(TOP_BUILD)/5_3_route.stamp,pin_clearance))
+
+top-final-timing-%: top-6_final
+	@$(TOP_STAGE) $(TOP_BUILD)/6_timing_$*.stamp $(TOP_BUILD)/reports/6_final_$*.rpt $(TOP_BUILD)/logs/6_timing_$*.log \
+	  $(TOP_BUILD)/6_final.stamp $(TOP_FLOW)/final_timing.tcl $(CURDIR)/constraints/ats_top_$*.sdc -- \
+	  $(TOP_RUN) TOP_MODE=$* openroad -no_init -exit $(TOP_FLOW)/final_timing.tcl
 
 # ------------------------------------------------------------ stream
 # The partitions' own GDS is merged where it exists.  Without it their
@@ -117,42 +138,41 @@ TOP_KIT_GDS     = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L
 TOP_BLOCK_GDS   = $(wildcard $(CURDIR)/build/ats_slice/11_final.gds $(CURDIR)/build/ats_elig/11_final.gds)
 TOP_EMPTY_CELLS = $(if $(filter %ats_slice/11_final.gds,$(TOP_BLOCK_GDS)),,ats_slice|)$(if $(filter %ats_elig/11_final.gds,$(TOP_BLOCK_GDS)),,ats_elig|)fake.*
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
-	  --lef-files $(TOP_KIT_LEFS) $(TOP_BLOCK_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY="$(TOP_EMPTY_CELLS)" klayout -zz -rd design_name=ats_top \
-	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TOP_BLOCK_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_stream.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/6_stream.log; exit 1; }
+gds-top: top-6_final
+	@$(TOP_STAGE) $(TOP_BUILD)/6_gds.stamp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/logs/6_stream.log \
+	  $(TOP_BUILD)/6_final.stamp $(TOP_BLOCK_GDS) $(TOP_BLOCK_LEFS) -- \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
+	    --lef-files $(TOP_KIT_LEFS) $(TOP_BLOCK_LEFS) --reference-dir $(TOP_BUILD) && \
+	  GDS_ALLOW_EMPTY="$(TOP_EMPTY_CELLS)" klayout -zz -rd design_name=ats_top \
+	    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TOP_BLOCK_GDS)" \
+	    -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py'
 	@grep -h "GDS_ALLOW_EMPTY\|LEF Cell" $(TOP_BUILD)/logs/6_stream.log || true
 
-$(TOP_BUILD)/ats_top_routed.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py
-	$(TOP_ENV) TOP_STAGE=6_final openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/6_image.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/6_image.log; exit 1; }
-	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/6_final.shapes $@
+final-image-top: top-6_final
+	@$(TOP_STAGE) $(TOP_BUILD)/6_image.stamp $(TOP_BUILD)/ats_top_routed.png $(TOP_BUILD)/logs/6_image.log \
+	  $(TOP_BUILD)/6_final.stamp $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py -- \
+	  sh -c '$(TOP_RUN) TOP_STAGE=6_final openroad -no_init -exit $(TOP_FLOW)/image.tcl && \
+	    $(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/6_final.shapes $(TOP_BUILD)/ats_top_routed.png'
 
-floorplan-top: $(TOP_BUILD)/2_5_scan.odb
-place-top: $(TOP_BUILD)/3_3_detail_place.odb
-timing-top: $(TOP_BUILD)/reports/3_3_detail_place_func.rpt $(TOP_BUILD)/reports/3_3_detail_place_shift.rpt
-image-top: $(TOP_BUILD)/ats_top_placed.png
-cts-top: $(TOP_BUILD)/4_2_cts_repair.odb
-route-top: $(TOP_BUILD)/6_final.odb
-gds-top: $(TOP_BUILD)/6_final.gds
-final-timing-top: $(TOP_BUILD)/reports/6_final_func.rpt $(TOP_BUILD)/reports/6_final_shift.rpt
-final-image-top: $(TOP_BUILD)/ats_top_routed.png
-.PHONY: cts-top route-top gds-top final-timing-top final-image-top
+floorplan-top: top-2_5_scan
+place-top: top-3_3_detail_place
+timing-top: top-timing-func top-timing-shift
+cts-top: top-4_2_cts_repair
+grt-top: top-5_2_repair
+route-top: top-6_final
+final-timing-top: top-final-timing-func top-final-timing-shift
+.PHONY: synth-top floorplan-top place-top timing-top image-top cts-top grt-top route-top gds-top
+.PHONY: final-timing-top final-image-top
 
 # ------------------------------------------------------------ hand-off views
 # One openroad session a corner, from the routed database and its SPEF
-$(TOP_BUILD)/views/ats_top_fast.lib: $(TOP_BUILD)/reports/6_final_func.rpt $(TOP_FLOW)/views.tcl \
-    $(CURDIR)/constraints/ats_top_func.sdc $(CURDIR)/constraints/ats_top_shift.sdc
+views-top: final-timing-top
 	@mkdir -p $(TOP_BUILD)/views
-	for corner in slow typical fast; do \
-	  $(TOP_ENV) CORNER=$$corner openroad -no_init -exit $(TOP_FLOW)/views.tcl \
-	    > $(TOP_BUILD)/logs/7_views_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_views_$$corner.log; exit 1; }; \
-	done
-
-views-top: $(TOP_BUILD)/views/ats_top_fast.lib
+	@$(TOP_STAGE) $(TOP_BUILD)/7_views.stamp $(TOP_BUILD)/views/ats_top_fast.lib $(TOP_BUILD)/logs/7_views.log \
+	  $(TOP_BUILD)/6_final.stamp $(TOP_FLOW)/views.tcl \
+	  $(CURDIR)/constraints/ats_top_func.sdc $(CURDIR)/constraints/ats_top_shift.sdc -- \
+	  sh -c 'for corner in slow typical fast; do \
+	    $(TOP_RUN) CORNER=$$corner openroad -no_init -exit $(TOP_FLOW)/views.tcl || exit 1; done'
 .PHONY: views-top

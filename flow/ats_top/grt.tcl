@@ -1,0 +1,71 @@
+# ============================================================================
+# grt.tcl : global route and repair of the top
+# ============================================================================
+
+source $::env(TOP_FLOW)/common.tcl
+read_db $build/4_2_cts_repair.odb
+read_corner_libraries
+read_sdc $::env(TOP_SDC)
+set_parasitics
+set_repair_cells
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------ layers
+# Signals stay on M2 to M7.  M8 and M9 carry only the mesh.  Clock nets
+# start at M4, as in the partitions: on M2 and M3 the trunk's west leg
+# reached its last stage 39 ps later, and the top's registers 30 ps later
+# on average, at global route.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------ global route
+# -allow_congestion lets the incremental routes of the repair below finish
+# where the router's first passes left a few crowded edges: without it
+# repair_design stopped with GRT-0232 although the full route had no
+# overflow.  The overflow that remains is printed below and read from
+# this stage's log.
+global_route -guide_file $build/5_1_route.guide -congestion_iterations 50 \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
+write_db $build/5_1_global_route.odb
+
+# ------------------------------------------------------------ budgets
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+proc route_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "route: %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  puts [format "route: %s: %d slew, %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+route_slack "global route"
+
+# ------------------------------------------------------------ repair
+# Placement estimates the channel wires as straight lines, but the router
+# takes wires that meet u_elig round it, so slew, setup and hold are
+# repaired again on the global routes, each step followed by legalisation
+# and an incremental route of the nets that it moved.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt
+estimate_parasitics -global_routing
+route_slack "design repair"
+
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 8} message]} {
+  puts "route: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt
+estimate_parasitics -global_routing
+route_slack "timing repair"
+check_placement -verbose
+write_db $build/5_2_repair.odb
+
