@@ -10,8 +10,8 @@ link_design $level
 # The east edge meets the west end of the spine. The partition spans the top
 # from its south channel to its north edge. The width is a whole number of
 # 0.432 um steps (8 sites, 9 M5 tracks) and the height an even number of rows.
-set die_width   75.168
-set die_height  196.56
+set die_width   74.304
+set die_height  197.64
 set core_margin 0.54
 
 initialize_floorplan -site asap7sc7p5t \

@@ -16,7 +16,7 @@ set dbu   [$tech getDbUnitsPerMicron]
 # onto its pins' tracks.
 set west_region 12.0
 set channel     11.9
-set east_region 10.0
+set east_region 9.792
 set max_channel 12.0
 set row_height  0.27
 
