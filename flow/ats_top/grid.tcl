@@ -67,8 +67,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------ partitions
-# The partitions' supply pins are their M6 straps, joined from the M7 mesh
-define_pdn_grid -name partitions -macro -cells {ats_elig ats_slice} -voltage_domains CORE
+# The partitions' supply pins are their M6 straps, joined from the M7 mesh.
+# The channel grid stops a row halo short of every partition, because
+# channel straps that ended on u_elig's east edge left its M6 output pins
+# no way out (25 router markers in the second layout).
+define_pdn_grid -name partitions -macro -cells {ats_elig ats_slice} -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -21,26 +21,30 @@ proc box_um {inst} {
 # West and east pins are on M4, north and south pins on M5.  A pin never
 # takes a track that a supply strap or a supply via on its layer reaches
 # within a micron of the edge, and pins stand at least two tracks apart.
-# The clearance is the layer's 24 nm spacing with margin: the M2-to-M5 via
-# stacks stand at every rail, 0.27 um apart, and a clearance of 0.1 um
-# left no free track on the west edge.
+# A pin keeps 0.1 um from a strap and 0.04 um from a via. The M2-to-M5
+# via stacks stand at every rail, 0.27 um apart, and 0.1 um from them left
+# no free track on the west edge; 0.04 um from the M5 straps left ten
+# south-edge pins in spacing markers in the second layout.
 set pin_length 0.5
 set pitch      0.048
 set offset     0.012
-set clearance  0.04
+set strap_clearance 0.1
+set via_clearance   0.04
 
 proc edge_layer {edge} {
   return [expr {$edge in {west east} ? "M4" : "M5"}]
 }
 
 proc blocked_spans {edge} {
-  global width height dbu clearance
+  global width height dbu strap_clearance via_clearance
   set layer [edge_layer $edge]
   set spans {}
   foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
+        set clearance $strap_clearance
         if {[$wire isVia]} {
+          set clearance $via_clearance
           set via [$wire getTechVia]
           if {$via eq "NULL"} {
             set via [$wire getBlockVia]
