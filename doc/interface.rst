@@ -193,11 +193,11 @@ E_ns       E rounded up to a whole ns                                   whole
 
 T keeps bits 43:0 of the product. K is a signed Q32.12 value, and max(0, K)
 takes its sign. The frame is discarded when E > a + R (residence discard),
-or when its port already holds 1,023 entries, counting frames in flight
-between the partition and the slice (admission discard). A discarded frame
-leaves on ``dsc_`` and changes no state. Otherwise the partition writes B'
-to BUCKET[s] and E_ns to GROUP_TIME[g], and inserts the entry (E_ns, handle,
-length) into the slice of its port.
+or when its port would otherwise hold more than 1,023 entries, by the count
+of section 3.7 (admission discard). A discarded frame leaves on ``dsc_`` and
+changes no state. Otherwise the partition writes B' to BUCKET[s] and E_ns to
+GROUP_TIME[g], and inserts the entry (E_ns, handle, length) into the slice of
+its port.
 
 The term G + 1 departs from IEEE 802.1Qcr, which uses G. It gives every
 frame of a group an eligibility time at least 1 ns later than the one
@@ -237,34 +237,100 @@ gives the slice's count in cycle s.
 3.6 Requests that meet
 ----------------------
 
-Every access to a table word takes effect in link order. The outcomes where
-requests meet on one word or resource are listed below.
+Every access to a table word takes effect in link order, whether the second
+request follows in the next slot or later, and whatever maintenance or empty
+slots lie between. The outcomes where requests meet on one word or resource
+are listed below.
 
-=============================================  =================================
-Case                                           Outcome
-=============================================  =================================
-write of PARAM[s], then a descriptor of s      the descriptor uses the new word
-descriptor of s, then write of BUCKET[s]       the write wins; the descriptor's
-                                               update is lost
-write of BUCKET[s], then a descriptor of s     the descriptor starts from the
-                                               written time
-descriptor of s, then read of BUCKET[s]        the read returns B' (or the old
-                                               time after a discard)
-write of GROUP_LIMIT[g], then a descriptor     the descriptor uses the new limit
-of group g                                     and the group time is unchanged
-descriptor of g, then write of GROUP_TIME[g]   the write wins
-two descriptors of one scheduler or group in   the second sees the first's
-consecutive cycles                             update
-maintenance slot and a descriptor on one word  link order; the maintenance slot
-                                               takes the word as it stands
-two frames of one port with equal E_ns         released in either order
-write to TOP or SLICE                          ignored
-=============================================  =================================
+========================================================  ===============================================
+Case                                                      Outcome
+========================================================  ===============================================
+write of PARAM[s], then a descriptor of s                 the descriptor uses the new word, its group
+                                                          included
+write of BUCKET[s], then a descriptor of s                the descriptor starts from the written time
+descriptor of s, then write of BUCKET[s]                  the write wins, and the descriptor's update is
+                                                          lost
+write of GROUP_TIME[g], then a descriptor of group g      the descriptor starts from the written time
+descriptor of group g, then write of GROUP_TIME[g]        the write wins
+write of GROUP_LIMIT[g], then a descriptor of group g     the descriptor uses the new limit, and the
+                                                          group time is unchanged
+descriptor of group g, then write of GROUP_LIMIT[g]       the descriptor uses the old limit, and both its
+                                                          time update and the new limit are kept
+two descriptors of one scheduler or of one group          the second sees the first's update, or the old
+                                                          word after a discard
+write of a table word, then a read of it                  the read returns the written value
+read of a table word, then a write of it                  the read returns the value before the write
+descriptor of s, then read of BUCKET[s]                   the read returns B', or the old time after a
+                                                          discard
+maintenance slot and any other slot on one word           link order, and the maintenance slot takes the
+                                                          word as it stands
+read of a TOP or SLICE register in the cycle it changes   the value before the change (section 3.5)
+insert and removal at one root slot of a slice            one replace (section 4.1)
+admission check and a removal in the port's slice         the removal frees a place only when it is 3 or
+                                                          more cycles ahead of the check (section 3.7)
+two frames of one port with equal E_ns                    released in either order
+write to TOP or SLICE                                     ignored
+========================================================  ===============================================
+
+At most one word is issued per cycle, so two link words never meet at the
+partition's input. Inside the pipeline a write and a later read of one word
+can reach the table at the same edge: a BUCKET read 4 slots after the write,
+or a group word read 3 slots after it. The read then takes the written word,
+as the table gives. PARAM is read and written in the same stage, one slot a
+cycle, so its accesses never meet.
 
 Read responses leave on ``rsp_`` in command order, one word per read,
 whatever the traffic around them. With the FIFO empty, ``rsp_valid`` is 1
 exactly 10 cycles after the command's word is on ``ing_data``, and a
 descriptor's insert reaches its slice 9 cycles after its word.
+
+3.7 Admission count
+-------------------
+
+The eligibility partition counts, for each port, the entries that the port's
+slice holds in its heap or insert FIFO or that are on their way to it. A
+descriptor for port P whose issue slot is cycle c (the cycle in which
+``iss_valid`` is 1 at the partition, section 6) is checked at stage E4, in
+cycle c + 4, against the count
+
+    N = A - R
+
+where A is the number of descriptors for P admitted in issue slots before
+cycle c, the slot directly ahead included, and R is the number of entries
+that slice P removed from its heap in cycle c + 1 or earlier. Both count
+from the end of reset. The descriptor is discarded when N is 1,023, that is,
+when the port would otherwise hold more than 1,023 entries. N never exceeds
+1,023.
+
+A removal from slice P's heap in cycle r counts for the descriptor as
+listed below.
+
+=====================  ====================================================
+Removal in cycle r     Effect on the check in cycle c + 4
+=====================  ====================================================
+c + 1 or earlier       the entry's place is free
+c + 2 to c + 4         the entry is still counted
+c + 5 or later         the entry is still counted (the removal follows the
+                       check)
+=====================  ====================================================
+
+A removal in the cycle of the check, or in either of the two cycles before
+it, therefore frees no place for that descriptor, which is discarded if N
+was 1,023. The slice shows each removal on ``taken`` in the next cycle, and
+the partition registers ``taken`` before its count takes it. Because the
+count lags the removals and takes every admitted slot at once, N is never
+below the number of entries actually held and in flight, and a slice never
+receives more than 1,023.
+
+A slice removes an entry in its first root slot (section 4.1) after copying
+the entry into its release register, one or two cycles after the copy. At the top's ports
+the check lies 3 cycles before the cycle in which the descriptor's
+``dsc_valid`` is 1 when it is discarded. A frame that goes from the release
+register straight to its channel's output register was removed in the cycle
+in which ``relN_valid`` first shows it, or in the cycle before, and a frame
+that waited in the skid buffer was removed earlier. OCCUPANCY (section 3.5)
+counts the heap alone, including a root copied for release and not yet
+removed.
 
 4 Release and discard
 =====================
@@ -276,10 +342,17 @@ Each slice holds up to 1,023 entries of its port and releases the entry
 with the smallest eligibility time first, comparing times as signed
 differences modulo 2^32 ns. A slice releases an entry once local time, as
 given by ``tod``, reaches the entry's E_ns, and never before. Entries whose
-times are equal leave in either order. The order holds among entries that are held in the
-heap. An entry whose insert reaches the slice while an earlier-inserted due
-root is being copied for release may leave after that root, even when its
-own time is smaller.
+times are equal leave in either order. The order holds among entries that
+are held in the heap. An entry whose insert reaches the slice while an
+earlier-inserted due root is being copied for release may leave after that
+root, even when its own time is smaller.
+
+A slice's root takes one operation every two cycles. When an insert and the
+removal of a copied root are both ready for one root slot, they are done as
+one replace: the copied root leaves, the new entry sifts down, and OCCUPANCY
+does not change. The slice then pulses ``ins_pop`` and ``taken`` in the same
+cycle (section 6). No root is copied in a cycle in which a slot writes the
+root, and the new root is compared from the cycle after the slot.
 
 4.2 Release latency
 -------------------
@@ -378,7 +451,8 @@ iss_valid           in     1       an issue slot carries a word
 iss_maint           in     1       the slot is a maintenance slot (with
                                    ``iss_valid`` = 0)
 iss_word            in     80      the issued link word
-taken               in     4       one pulse per entry removed from slice N
+taken               in     4       one pulse per entry removed from slice N,
+                                   counted for admission (section 3.7)
 ins_valid           out    1       insert broadcast valid
 ins_port            out    2       target slice
 ins_time            out    32      E_ns
@@ -413,7 +487,8 @@ ins_handle          in     14      frame handle
 ins_length          in     14      frame length
 rel_credit          in     1       one pulse per frame freed in the output unit
 ins_pop             out    1       one pulse per entry taken from the insert FIFO
-taken               out    1       one pulse per entry removed from the heap
+taken               out    1       one pulse per entry removed from the heap,
+                                   in the cycle after its root slot
 occupancy           out    11      entries held in the heap
 rel_valid           out    1       release register valid, one cycle per frame
 rel_handle          out    14      frame handle
