@@ -66,12 +66,12 @@ top_route_4,ats_top,5_3_route,,,,0,34,,,top_second_pass.rst
 own_2,ats_elig,own_checks,,,,n/a,n/a,2107,0.514,top_second_pass.rst
 top_route_5,ats_top,5_3_route,,,,0,35,,,top_second_pass.rst
 so_top_trial,ats_top,signoff partial,-0.0002,,0.0011,0,35,,,top_second_pass.rst
-so_gs_2_5,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
-so_gs_3_3,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
-so_gs_4_1,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
-so_gs_4_2,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
-so_gs_5_2,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
-so_gs_6,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
-so_eq_4_1,ats_top,signoff equiv,,,,,,,,top_netlist_equiv.rst
+so_gs_2_5_scan,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+so_gs_3_3_detail_place,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+so_gs_4_1_cts,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+so_gs_4_2_cts_repair,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+so_gs_5_2_repair,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+so_gs_6_final,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+so_eq_4_1_cts,ats_top,signoff equiv,,,,,,,,top_netlist_equiv.rst
 so_eq_cts_fix,ats_top,signoff equiv,,,,,,,,top_netlist_equiv.rst
 so_gs_cts_fix,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst

@@ -8,17 +8,17 @@ gatesim check was run on the database of every top stage of that layout
 (flow of commit 345ce7e, ``-D stage=NAME``, each with its own ``--out``),
 and equiv on the tree stage's.
 
-========================  ===========  ==================================
-Stage database            Run          Result
-========================  ===========  ==================================
-``2_5_scan``              so_gs_2_5    gatesim 22 of 22
-``3_3_detail_place``      so_gs_3_3    gatesim 22 of 22
-``4_1_cts``               so_gs_4_1    gatesim 11 of 22, every final run
-``4_2_cts_repair``        so_gs_4_2    gatesim 11 of 22
-``5_2_repair``            so_gs_5_2    gatesim 11 of 22
-``6_final``               so_gs_6      gatesim 11 of 22
-``4_1_cts``               so_eq_4_1    equiv fails, 2 outputs, 16 registers
-========================  ===========  ==================================
+========================  ======================  ==================================
+Stage database            Run                     Result
+========================  ======================  ==================================
+``2_5_scan``              so_gs_2_5_scan          gatesim 22 of 22
+``3_3_detail_place``      so_gs_3_3_detail_place  gatesim 22 of 22
+``4_1_cts``               so_gs_4_1_cts           gatesim 11 of 22, every final run
+``4_2_cts_repair``        so_gs_4_2_cts_repair    gatesim 11 of 22
+``5_2_repair``            so_gs_5_2_repair        gatesim 11 of 22
+``6_final``               so_gs_6_final           gatesim 11 of 22
+``4_1_cts``               so_eq_4_1_cts           equiv fails, 2 outputs, 16 registers
+========================  ======================  ==================================
 
 The break comes in with the tree stage. equiv named it::
 
