@@ -113,6 +113,7 @@ Open, each listed in `signoff/pending` or in the run records:
 |---|---|
 | `doc/specification.rst` | the specification, with floorplan, clocking and derived sizes |
 | `doc/interface.rst` | ports, link words, tables, registers, release and reset behaviour |
+| `doc/integration.rst` | how chip integration uses the block: outline, pins, supply, clock, budgets, scan |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `model/README.rst` | the reference model and the bench's vector format |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -136,14 +137,17 @@ synthesis of every level, the slice through global placement with its
 constraint, supply, macro, floorplan and scan checks, and an early sign-off
 run of every level.
 
-Stages of each partition are make targets that rerun only when the content
-of their inputs, or the thread count that the Makefile pins (6), changed:
-`place-slice`, `cts-slice`, `route-slice`, `final-slice` (GDS and extracted
-timing) and `views-slice` (LEF, netlist, SPEF, SDC and Liberty for each
-corner, one corner a session), and the same for `elig`. The top's stages
-(`place-top`, `cts-top`, `route-top`, `gds-top`, `final-timing-top`,
-`views-top`) follow file dates, run at 8 threads (`TOP_THREADS`) and read
-the partitions' views, so they are made after them. `make signoff` builds every level from a clean checkout to
+Stages of every level are make targets that rerun only when the content
+of their inputs, or the thread count that the make files pin, changed
+(6 for the partitions, 8 for the top, `TOP_THREADS`): `place-slice`,
+`cts-slice`, `route-slice`, `final-slice` (GDS and extracted timing) and
+`views-slice` (LEF, netlist, SPEF, SDC and Liberty for each corner, one
+corner a session), the same for `elig`, and `place-top`, `cts-top`,
+`grt-top`, `route-top`, `gds-top`, `final-timing-top` and `views-top`.
+Detailed routing of a level starts only after the sign-off command's equiv
+check has passed on its global-routed netlist (`equiv-slice`,
+`equiv-elig`, `equiv-top`). The top reads the partitions' views, so it is
+made after them. `make signoff` builds every level from a clean checkout to
 GDS and its views, runs the sign-off command whole on each, and then the
 project's own checks (`make own-checks`: scan shift simulation, flat timing
 and the clock report across the levels, targets, and the four-state reset
