@@ -48,7 +48,13 @@ route_slack "global route"
 # takes wires that meet u_elig round it, so slew, setup and hold are
 # repaired again on the global routes, each step followed by legalisation
 # and an incremental route of the nets that it moved.
+# scan_en is held at 0 in func, and repair_design leaves a constant net
+# alone: 38 pins on its tree to the clock gates' SE pins stayed over the
+# slew limit in the second layout. It is freed for this step, as in
+# placement.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt
