@@ -49,11 +49,12 @@ route_slack "global route"
 # repaired again on the global routes, each step followed by legalisation
 # and an incremental route of the nets that it moved.
 # scan_en is held at 0 in func, and repair_design leaves a constant net
-# alone: 38 pins on its tree to the clock gates' SE pins stayed over the
-# slew limit in the second layout. It is freed for this step, as in
-# placement.
+# alone, so the clock gates' SE pins on its tree stayed over the slew
+# limit; it is freed for this step, as in placement. The margins are 20%
+# because the second layout went from 11 pins over the limit at global
+# route to 38 once routed, most of them long nets into u_elig.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
