@@ -52,7 +52,7 @@ route_slack "global route"
 # alone, so the clock gates' SE pins on its tree stayed over the slew
 # limit; it is freed for this step, as in placement. The margins are 20%
 # because the second layout went from 11 pins over the limit at global
-# route to 38 once routed, most of them long nets into u_elig.
+# route to 38 once routed, the worst on a long net into u_elig.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
