@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(TOP_FLOW)/common.tcl
-read_db $build/5_3_route.odb
+read_db $build/5_4_eco.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------ pin boxes

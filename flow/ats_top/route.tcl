@@ -29,6 +29,5 @@ check_placement -verbose
 set route_iterations [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 24}]
 set_thread_count $::env(TOP_THREADS)
 detailed_route -output_drc $build/reports/5_3_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter $route_iterations \
-  -bottom_routing_layer M2 -top_routing_layer M7
+  -droute_end_iter $route_iterations
 write_db $build/5_3_route.odb

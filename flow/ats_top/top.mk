@@ -121,7 +121,10 @@ equiv-top: top-5_2_repair
 .PHONY: equiv-top
 
 $(eval $(call top_stage,5_3_route,equiv-top,$(TOP_BUILD)/5_2_repair.stamp,route))
-$(eval $(call top_stage,6_final,top-5_3_route,$(TOP_BUILD)/5_3_route.stamp,pin_clearance))
+# The last setup, hold and slew misses are repaired on the routed database
+# with extracted parasitics, legalised and routed again incrementally.
+$(eval $(call top_stage,5_4_eco,top-5_3_route,$(TOP_BUILD)/5_3_route.stamp,eco,$(TOP_SDC)))
+$(eval $(call top_stage,6_final,top-5_4_eco,$(TOP_BUILD)/5_4_eco.stamp,pin_clearance))
 
 top-final-timing-%: top-6_final
 	@$(TOP_STAGE) $(TOP_BUILD)/6_timing_$*.stamp $(TOP_BUILD)/reports/6_final_$*.rpt $(TOP_BUILD)/logs/6_timing_$*.log \
@@ -162,8 +165,9 @@ timing-top: top-timing-func top-timing-shift
 cts-top: top-4_2_cts_repair
 grt-top: top-5_2_repair
 route-top: top-6_final
+eco-top: top-5_4_eco
 final-timing-top: top-final-timing-func top-final-timing-shift
-.PHONY: synth-top floorplan-top place-top timing-top image-top cts-top grt-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top timing-top image-top cts-top grt-top eco-top route-top gds-top
 .PHONY: final-timing-top final-image-top
 
 # ------------------------------------------------------------ hand-off views

@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.tcl : routed top repair on extracted parasitics
+# ============================================================================
+
+source $::env(TOP_FLOW)/common.tcl
+read_db $build/5_3_route.odb
+read_corner_libraries
+set_parasitics
+set_repair_cells
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------ extraction
+proc extract_routed {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc eco_report {label} {
+  set out [format "eco: %-7s" $label]
+  foreach corner {slow fast} {
+    append out [format "  %s setup %.1f hold %.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  unset_case_analysis [get_ports scan_en]
+  append out [format "  slew %d capacitance %d (scan_en free)" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts $out
+}
+
+extract_routed 5_4_eco_before
+eco_report before
+
+# ------------------------------------------------------------ net snapshot
+# Each net's pins with their instances' places. A net whose entry changes
+# in the repair below loses its wires and is routed again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+
+# ------------------------------------------------------------ repair
+# Slew and capacitance first with scan_en free, so that its tree is
+# repaired too, then setup in func and hold with scan_en free, as at
+# global route. Fill comes out so that new cells can be legalised.
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 2
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 4} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------ reroute
+set after [net_pins]
+set touched 0
+dict for {name entry} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/5_4_congestion.rpt
+
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set_thread_count $::env(TOP_THREADS)
+detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 24
+
+extract_routed 5_4_eco_after
+eco_report after
+write_db $build/5_4_eco.odb
