@@ -54,7 +54,8 @@
       "+test=wrap",
       "+test=reset",
       "+test=shift",
-      "+test=random"
+      "+test=random",
+      "+test=occupancy"
     ],
     "instance": "dut.u_slice0"
   },

@@ -409,17 +409,42 @@ class AtsModel:
     def __init__(self):
         self.state = EligibilityState()
         self.slices = [SliceOrder() for _ in range(PORTS)]
+        self.extracts = []
         self.dropped = 0
         self.discards = 0
 
     def reset(self):
         # Tables survive reset, everything else restarts.
+        self.extracts = []
         lost = []
         for slice_order in self.slices:
             lost.extend(slice_order.clear())
         self.dropped = 0
         self.discards = 0
         return lost
+
+    # extracts
+    def extract(self, port, cycle):
+        self.extracts.append((cycle, port))
+
+    def count_extracts(self, check=None):
+        # An extract frees its place for the admission checks after the cycle
+        # in which the partition counts it. A check in that same cycle still
+        # counts the entry.
+        counted = []
+        waiting = []
+        for item in self.extracts:
+            if check is None or item[0] < check:
+                counted.append(item)
+            else:
+                waiting.append(item)
+        self.extracts = waiting
+        taken = []
+        for _, port in sorted(counted):
+            entry = self.slices[port].first()
+            self.slices[port].remove(entry.handle)
+            taken.append((port, entry))
+        return taken
 
     def read_register(self, table, address):
         if table == TABLE_TOP:

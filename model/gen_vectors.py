@@ -55,6 +55,20 @@ SETTLE_WAIT = 256
 RUN_CYCLES = 1 << 20
 DRAIN_CYCLES = 10000
 
+# Cycles are counted from a word's own cycle. Its admission check (E4) is
+# made in cycle 7 while the link carries one word per cycle. A tod step set in
+# cycle 0 is compared in cycle 2, and when that cycle carries no root
+# operation, the release's removal follows in cycle 3 and the partition counts
+# it in cycle 5.
+CHECK_CYCLE = 7
+EXTRACT_CYCLE = 5
+
+# After a reset, the slices take root operations only in the even cycles
+# counted from the first link word, so a tod step set in an odd cycle starts a
+# stream of releases in which each removal follows its release at once, one
+# every two cycles.
+OPERATION_PARITY = 0
+
 LIMIT_MAX = (1 << 29) - 1
 LENGTH_MAX = (1 << m.LENGTH_BITS) - 1
 
@@ -168,6 +182,7 @@ class Run:
         self.ready_all_high = mode == 0xF and random_mask == 0
 
     def drain(self, final=False):
+        self.count_extracts()
         if not final:
             self.lines.append(Record(OP_DRAIN))
         for port, slice_order in enumerate(self.model.slices):
@@ -220,9 +235,11 @@ class Run:
             self.settled = False
         return record
 
-    def write(self, table, address, data, half=0):
+    def write(self, table, address, data, half=0, stale=False):
         self.model.apply(Command(0, table, half, address, data).word())
         self.send(Command(0, table, half, address, data).word(), EXPECT_NONE)
+        if stale:
+            return
         if table == TABLE_BUCKET:
             self.check_fresh([address])
         elif table == TABLE_GROUP_TIME and address < m.GROUPS:
@@ -258,9 +275,11 @@ class Run:
                                               arrival & TIME_MASK))
         return result
 
-    def frame(self, scheduler, port, length, arrival):
+    def frame(self, scheduler, port, length, arrival, check=None):
         descriptor = Descriptor(scheduler, port, length, self.handle(),
                                 arrival & TIME_MASK)
+        if check is not None:
+            self.count_extracts(check)
         outcome = self.model.apply(descriptor.word())
         self.quiet = False
         if outcome.kind == "discard":
@@ -296,6 +315,11 @@ class Run:
             _, port, handle = self.retire_queue.popleft()
             self.model.slices[port].remove(handle)
             self.pending.pop(handle).release = True
+            self.counts["releases"] += 1
+
+    def count_extracts(self, check=None):
+        for _, entry in self.model.count_extracts(check):
+            self.pending.pop(entry.handle).release = True
             self.counts["releases"] += 1
 
     def release_due(self, cycles):
@@ -1367,11 +1391,142 @@ def run_random():
 
 
 # -----------------------------------------------------------------------------
+# occupancy
+# -----------------------------------------------------------------------------
+def run_occupancy():
+    run = Run("occupancy", 112)
+    rng = run.rng
+    base = 60_000_000
+    port = 2
+    gap = 64
+    burst = 8
+    streams = 4
+    fill = [16 * index + rng.randrange(8) for index in range(64)]
+    senders = [64 * index + 8 + rng.randrange(8) for index in range(16)]
+
+    # With rate_inv at 0 and old stored times, E_ns is the arrival. Filler
+    # times rise within groups 0 to 31, and each burst scheduler has a group
+    # of its own.
+    run.ready(0xF)
+    run.tod(base)
+    for group in list(range(32)) + list(range(64, 80)):
+        run.group(group, base - 100000, LIMIT_MAX)
+    for index, scheduler in enumerate(fill):
+        run.scheduler(scheduler, 0, 1000, index % 32, q(base - 100000))
+    for index, scheduler in enumerate(senders):
+        run.scheduler(scheduler, 0, 1000, 64 + index, q(base - 100000))
+    run.drain()
+    run.reset()
+
+    turn = {"fill": 0, "refill": 0, "burst": 0}
+    trials = [(held, ahead) for held in (1020, 1021, 1022, 1023)
+              for ahead in (2, 3)]
+
+    def filler(cycle, band):
+        index = turn[band]
+        turn[band] += 1
+        scheduler = fill[index % len(fill)]
+        time = base + (1000 if band == "fill" else 500_000) + index
+        return (cycle, ("word", lambda: run.frame(
+            scheduler, port, frame_length(rng), time,
+            check=cycle + CHECK_CYCLE)))
+
+    def sender(cycle):
+        scheduler = senders[turn["burst"] % len(senders)]
+        time = base + 1_000_000 + turn["burst"]
+        turn["burst"] += 1
+        return (cycle, ("word", lambda: run.frame(
+            scheduler, port, frame_length(rng), time,
+            check=cycle + CHECK_CYCLE)))
+
+    def release_cycle(cycle):
+        # first cycle whose tod step is compared outside a root operation
+        return cycle + int((cycle + 2) % 2 == OPERATION_PARITY)
+
+    def releases(cycle, count):
+        # tod steps to the time of the count-th waiting entry
+        run.count_extracts()
+        times = sorted(entry.time for entry in run.model.slices[port].entries)
+        assert times[count] > times[count - 1]
+        for index in range(count):
+            run.model.extract(port, cycle + EXTRACT_CYCLE + 2 * index)
+        return (cycle, ("tod", (times[count - 1], 0)))
+
+    run.comment(f"port {port} filled to 1,020 entries, one word every two "
+                "cycles from the reset")
+    events = [filler(2 * index, "fill") for index in range(1020)]
+    run.timeline(events)
+    cursor = events[-1][0] + 1
+
+    # Each trial starts with the port at its count, then four releases one
+    # every two cycles meet eight descriptors from different schedulers. The
+    # burst starts two or three cycles before the tod step, so that the
+    # releases meet either the even or the odd descriptors.
+    for held, ahead in trials:
+        run.count_extracts()
+        count = len(run.model.slices[port])
+        start = cursor + gap
+        if count < held:
+            events = [filler(start + 2 * index, "refill")
+                      for index in range(held - count)]
+        elif count > held:
+            events = [releases(release_cycle(start), count - held)]
+        else:
+            events = []
+        if events:
+            run.comment(f"port {port} brought from {count} to {held} entries")
+            run.timeline(events, first=cursor)
+            cursor = events[-1][0] + 1
+
+        run.comment(f"{held} entries, burst {ahead} cycles ahead of the "
+                    "releases")
+        step = release_cycle(cursor + gap)
+        events = [releases(step, streams)]
+        events += [sender(step - ahead + index) for index in range(burst)]
+        checks = {step - ahead + index + CHECK_CYCLE
+                  for index in range(burst)}
+        counted = {step + EXTRACT_CYCLE + 2 * index
+                   for index in range(streams)}
+        assert len(checks & counted) == streams
+        discards = run.counts["discards"]
+        run.timeline(events, first=cursor)
+        assert run.counts["discards"] > discards
+        cursor = max(cycle for cycle, _ in events) + 1
+
+    run.drain()
+    run.wait(32)
+    run.registers()
+    run.drain()
+
+    # Reset sets the maintenance pointer to BUCKET 0, and words sent back to
+    # back leave the FIFO no empty cycle, so the pointer stays below BUCKET
+    # 100 until the reads. Those words keep their stale times, which a
+    # pointer that moved with the words would have raised in the wait.
+    run.comment("maintenance pointer held while words flow back to back")
+    run.reset()
+    aged = range(100, 200)
+    for scheduler in aged:
+        run.write(TABLE_BUCKET, scheduler,
+                  q(base - (1 << 30) - 5000 - scheduler, fraction(rng)),
+                  stale=True)
+    run.wait(60)
+    for scheduler in aged:
+        run.read(TABLE_BUCKET, scheduler)
+    for scheduler in aged:
+        run.write(TABLE_BUCKET, scheduler, q(base - 100000))
+    run.drain()
+    run.wait(32)
+    run.registers()
+    run.end()
+    return run
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 RUNS = (run_workload, run_group_sched, run_config_meet, run_fill_drain,
         run_residence, run_wrap, run_ready_low, run_no_credit, run_reset,
-        run_shift, run_random)
+        run_shift, run_random, run_occupancy)
 
 
 def main():

@@ -375,6 +375,33 @@ def check_admission():
     assert state.bucket[0] == bucket
 
 
+def check_admission_meets_extract():
+    model = m.AtsModel()
+    state = model.state
+    state.write(m.TABLE_PARAM, 0, m.Param(0, 1000, 0).word())
+    state.write(m.TABLE_BUCKET, 0, 0)
+    state.write(m.TABLE_GROUP_TIME, 0, 0)
+    state.write(m.TABLE_GROUP_LIMIT, 0, (1 << 29) - 1)
+    for handle in range(m.HEAP_ENTRIES):
+        model.apply(m.Descriptor(0, 3, 64, handle, 10 + handle).word())
+
+    # an extract counted in the cycle of the check still holds its place
+    model.extract(3, 20)
+    model.extract(3, 22)
+    assert model.count_extracts(20) == []
+    assert model.apply(m.Descriptor(0, 3, 64, 5000, 2000).word()).kind \
+        == "discard"
+    taken = model.count_extracts(21)
+    assert [entry.handle for _, entry in taken] == [0]
+    assert model.apply(m.Descriptor(0, 3, 64, 5001, 2001).word()).kind \
+        == "insert"
+    assert model.apply(m.Descriptor(0, 3, 64, 5002, 2002).word()).kind \
+        == "discard"
+    taken = model.count_extracts()
+    assert [entry.handle for _, entry in taken] == [1]
+    assert len(model.slices[3]) == m.HEAP_ENTRIES - 1
+
+
 # -----------------------------------------------------------------------------
 # Release order
 # -----------------------------------------------------------------------------
@@ -410,6 +437,7 @@ def main():
     check_tables()
     check_discard_keeps_state()
     check_admission()
+    check_admission_meets_extract()
     check_release_order()
     summary = "  ".join(f"{name} {value}" for name, value in counts.items())
     print(f"closed form against the standard: {CASES} sequences, {summary}")

@@ -30,6 +30,15 @@ module ats_tb;
   // each, and the top's registers on either side, with margin.
   localparam int SETTLE         = 48;
 
+  // Admission in the occupancy run. A word's check (E4) falls CHECK_LAG
+  // cycles after it is sent on a free link, and its discard shows DISCARD_LAG
+  // cycles after that. Every release of that run comes in a cycle without a
+  // root operation, so its removal follows at once and the partition counts
+  // it EXTRACT_LAG cycles after the frame first shows on relN.
+  localparam int CHECK_LAG      = 7;
+  localparam int DISCARD_LAG    = 3;
+  localparam int EXTRACT_LAG    = 1;
+
   // Record codes
   localparam logic [7:0] OP_END          = 8'h00;
   localparam logic [7:0] OP_WORD         = 8'h01;
@@ -208,6 +217,15 @@ module ats_tb;
   int                  response_latency;
   bit                  sent_idle;
 
+  // Admission checks and extracts still to be counted
+  bit                  admission_watch;
+  int                  admission_record [$];
+  longint              admission_check  [$];
+  longint              extract_counted  [PORTS][$];
+  int                  port_held        [PORTS];
+  int                  stat_judged;
+  int                  stat_met;
+
   // Words the bench adds behind the vectors
   logic [WORD_W-1:0]   bench_word  [$];
   logic [31:0]         bench_data  [$];
@@ -336,7 +354,11 @@ module ats_tb;
       last_transfer[port] = -1000;
       low_run[port] = 0;
       burst_left[port] = 0;
+      extract_counted[port].delete();
+      port_held[port] = 0;
     end
+    admission_record.delete();
+    admission_check.delete();
     releases_pending = 0;
     discard_expect.delete();
     discards_pending = 0;
@@ -362,6 +384,11 @@ module ats_tb;
     entry = vectors[record];
     handle = entry[D_HANDLE_LSB +: HANDLE_W];
     port = int'(entry[115:114]);
+
+    if (admission_watch && (entry[113:112] == EXPECT_INSERT || entry[113:112] == EXPECT_DISCARD)) begin
+      admission_record.push_back(record);
+      admission_check.push_back(edge_count + CHECK_LAG);
+    end
 
     case (entry[113:112])
       EXPECT_INSERT: begin
@@ -432,6 +459,9 @@ module ats_tb;
     end
     waiting[port].delete(position);
     showing[port] = frame;
+    if (admission_watch) begin
+      extract_counted[port].push_back(edge_count + EXTRACT_LAG);
+    end
     if (length != frame_length[frame]) begin
       fail($sformatf("rel%0d handle 0x%h has length %0d, expected %0d (record %0d)",
                      port, handle, length, frame_length[frame], frame));
@@ -679,9 +709,57 @@ module ats_tb;
       end
     end
 
+    if (admission_watch) begin
+      judge_admission();
+    end
+
     if (edge_count % 8 == 0) begin
       for (int port = 0; port < PORTS; port++) begin
         watch_stall(port);
+      end
+    end
+  endtask
+
+  // A descriptor is discarded exactly when its port already holds
+  // HEAP_ENTRIES entries at its check, counting its own admitted
+  // predecessors and the extracts counted in earlier cycles. An extract
+  // counted in the cycle of the check still holds its place.
+  task automatic judge_admission();
+    while (admission_check.size() > 0 && admission_check[0] + DISCARD_LAG <= edge_count) begin
+      int           record;
+      longint       check;
+      logic [127:0] entry;
+      int           port;
+      bit           full;
+      bit           discarded;
+      bit           predicted;
+      record = admission_record.pop_front();
+      check = admission_check.pop_front();
+      entry = vectors[record];
+      port = int'(entry[D_PORT_LSB +: PORT_W]);
+
+      while (extract_counted[port].size() > 0 && extract_counted[port][0] < check) begin
+        void'(extract_counted[port].pop_front());
+        port_held[port]--;
+      end
+      stat_judged++;
+      if (extract_counted[port].size() > 0 && extract_counted[port][0] == check) begin
+        stat_met++;
+      end
+      full = port_held[port] >= HEAP_ENTRIES;
+      discarded = dsc_valid && dsc_handle == entry[D_HANDLE_LSB +: HANDLE_W]
+                  && check + DISCARD_LAG == edge_count;
+      predicted = entry[113:112] == EXPECT_DISCARD;
+      if (discarded != full || predicted != full) begin
+        string seen;
+        string vector;
+        seen = discarded ? "discarded" : "admitted";
+        vector = predicted ? "discard" : "insert";
+        fail($sformatf("admission on port %0d at edge %0d with %0d entries held: %s, vector says %s (record %0d)",
+                       port, check, port_held[port], seen, vector, record));
+      end
+      if (!discarded) begin
+        port_held[port]++;
       end
     end
   endtask
@@ -1223,6 +1301,10 @@ module ats_tb;
              stat_words, stat_releases, stat_unmarked, stat_discards, stat_responses, stat_resets);
     $display("INFO latency measured on %0d frames: %0d at 5, %0d at 6, %0d longer",
              latency_measured, latency_count[5], latency_count[6], latency_long);
+    if (admission_watch) begin
+      $display("INFO admission judged on %0d descriptors, %0d of them in the cycle in which an extract is counted",
+               stat_judged, stat_met);
+    end
     if (test_name == "workload") begin
       report_throughput();
     end
@@ -1256,6 +1338,7 @@ module ats_tb;
       max_errors = 4;
     end
     trace = $test$plusargs("trace");
+    admission_watch = test_name == "occupancy";
     random_state = seed;
 
     rst_n = 1'b0;
@@ -1330,6 +1413,8 @@ module ats_tb;
     stat_discards = 0;
     stat_responses = 0;
     stat_resets = 0;
+    stat_judged = 0;
+    stat_met = 0;
     pc = 0;
     edge_count = 0;
     ready_level = 4'hf;
