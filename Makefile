@@ -22,6 +22,7 @@ COMMON_TCL  = flow/common/setup.tcl
 include $(wildcard flow/*/level.mk)
 include flow/ats_top/top.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all
 all: views-slice views-elig

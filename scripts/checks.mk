@@ -40,8 +40,18 @@ flat-timing:
 	  func/slow func/fast shift/slow shift/fast
 
 # ------------------------------------------------------------------ clock report
+# Each corner's session leaves its figures, and the report written from
+# them names the run (the commit unless CLOCK_REPORT_RUN is given). make
+# handoff-commit copies the report into handoff/.
+CLOCK_REPORT     ?= $(CHECK_DIR)/clock/clock_report.rst
+CLOCK_REPORT_RUN ?= $(shell git rev-parse --short HEAD)
+
 clock-report:
-	@$(FLAT_ENV) scripts/flat_run.sh scripts/clock_report.tcl $(CHECK_DIR)/clock func/slow func/fast
+	@rm -f $(CHECK_DIR)/clock/clock_slow.data $(CHECK_DIR)/clock/clock_fast.data
+	@$(FLAT_ENV) scripts/flat_run.sh scripts/clock_report.tcl $(CHECK_DIR)/clock func/slow func/fast; status=$$?; \
+	CLOCK_REPORT_RUN="$(CLOCK_REPORT_RUN)" tclsh scripts/clock_report_document.tcl $(CHECK_DIR)/clock $(CLOCK_REPORT) \
+	  || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------ targets
 target-check:

@@ -2,7 +2,9 @@
 # clock_report.tcl : flat insertion delay, skew and hold buffer share
 # ==============================================================================
 # sta -no_init -exit scripts/clock_report.tcl, with CORNER, FLAT_TOP,
-# FLAT_SLICE, FLAT_ELIG and OUT set (see flat_design.tcl)
+# FLAT_SLICE, FLAT_ELIG and OUT set (see flat_design.tcl). The figures go
+# to OUT/clock_CORNER.data, from which clock_report_document.tcl writes the
+# report.
 
 set check clock
 set out   $::env(OUT)
@@ -14,6 +16,15 @@ set max_insertion  595.0
 set max_skew       100.0
 set max_hold_share 0.10
 set failures 0
+
+# Each partition is timed with this source latency from clk to its clock
+# pin, and may miss it by the tolerance
+set pin_tolerance 10.0
+set partition_sdc [open constraints/ats_partition.sdc]
+if {![regexp -line {^set top_clock_delay\s+([0-9.]+)} [read $partition_sdc] -> pin_latency]} {
+  flat_fail "no top_clock_delay in constraints/ats_partition.sdc"
+}
+close $partition_sdc
 
 proc verdict {item ok detail} {
   global failures corner
@@ -63,8 +74,8 @@ proc rise_arrival {pin side} {
   return $value
 }
 
-proc measure {label} {
-  global sinks
+proc measure {} {
+  global sinks partitions
   set origin_late  Inf
   set origin_early Inf
   foreach pin [get_pins -of_objects [get_nets clk]] {
@@ -92,12 +103,28 @@ proc measure {label} {
     }
     dict set table $group [list $earliest [expr {$sum / [llength $values]}] $latest [llength $values]]
   }
-  return $table
+
+  # Partition clock pins, from the leaf cells on the clock net inside
+  set pins {}
+  foreach {instance level} $partitions {
+    set late  Inf
+    set early Inf
+    foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+      set late  [expr {min($late, [rise_arrival $pin max] - $origin_late)}]
+      set early [expr {min($early, [rise_arrival $pin min] - $origin_early)}]
+    }
+    if {$late == Inf} {
+      flat_fail "no clock arrival at $instance/clk"
+    }
+    dict set pins $instance [list $early $late]
+  }
+  return [dict create groups $table pins $pins origin [list $origin_early $origin_late]]
 }
 
-set derated [measure derated]
+set derated [measure]
 unset_timing_derate
-set plain [measure plain]
+set plain [measure]
 
 set order [list u_elig u_slice0 u_slice1 u_slice2 u_slice3 {*}$sram_types "top registers" all]
 set report [open $out/clock_$corner.rpt w]
@@ -106,12 +133,12 @@ foreach {channel prefix} [list stdout "clock: $corner " $report ""] {
   puts $channel [format "%s%-20s %6s  %8s %8s %8s  %8s %8s %8s" $prefix group sinks \
     "min" "mean" "max" "min 5%" "mean 5%" "max 5%"]
   foreach group $order {
-    if {![dict exists $plain $group]} {
+    if {![dict exists $plain groups $group]} {
       puts $channel [format "%s%-20s %6s" $prefix $group none]
       continue
     }
-    lassign [dict get $plain $group] low mean high count
-    lassign [dict get $derated $group] derated_low derated_mean derated_high
+    lassign [dict get $plain groups $group] low mean high count
+    lassign [dict get $derated groups $group] derated_low derated_mean derated_high
     puts $channel [format "%s%-20s %6d  %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f" $prefix $group $count \
       $low $mean $high $derated_low $derated_mean $derated_high]
   }
@@ -119,8 +146,8 @@ foreach {channel prefix} [list stdout "clock: $corner " $report ""] {
 close $report
 
 # ------------------------------------------------------------------ verdicts
-lassign [dict get $plain all] low mean high
-lassign [dict get $derated all] derated_low derated_mean derated_high
+lassign [dict get $plain groups all] low mean high
+lassign [dict get $derated groups all] derated_low derated_mean derated_high
 verdict insertion [expr {$derated_high <= $max_insertion}] \
   [format "latest sink %.1f ps, %.1f ps with derates (limit %.0f ps)" $high $derated_high $max_insertion]
 set skew [expr {$high - $low}]
@@ -138,12 +165,12 @@ proc add {dictionary_name level key value} {
   dict set dictionary $level $key [expr {$sum + $value}]
 }
 
+set area {}
 if {$corner eq "slow"} {
   set cell_areas {}
   foreach lib_cell [get_lib_cells */*] {
     dict set cell_areas [get_name $lib_cell] [get_property $lib_cell area]
   }
-  set area {}
   foreach cell [get_cells -hierarchical *] {
     set type [get_property $cell ref_name]
     if {![dict exists $cell_areas $type] || $type in $sram_types} continue
@@ -173,5 +200,15 @@ if {$corner eq "slow"} {
     }
   }
 }
+
+# ------------------------------------------------------------------ figures
+# Plain Tcl dictionaries, one file a corner
+set limits [dict create insertion $max_insertion skew $max_skew hold $max_hold_share \
+  pin_latency $pin_latency pin_tolerance $pin_tolerance]
+set figures [dict create corner $corner inputs $inputs limits $limits \
+  plain $plain derated $derated hold $area]
+set data [open $out/clock_$corner.data w]
+puts $data $figures
+close $data
 
 exit [expr {$failures > 0}]
