@@ -8,8 +8,11 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Top clock delay from its clk port to this partition's clock pin
-set top_clock_delay 220
+# Top clock delay from its clk port to this partition's clock pin, as the
+# top's trunk delivers it (241 to 248 ps at global route in its second
+# layout). The budgets below count from the registers' own mean arrival,
+# so this figure moves absolute arrivals only.
+set top_clock_delay 245
 set_clock_latency -source $top_clock_delay [get_clocks clk]
 
 # ------------------------------------------------------------------ mode

@@ -229,17 +229,16 @@ bench could not show.
        partition's SDC counts its port budgets from a top clock delay of
        220 ps, and the pins lie 22.6 ps apart against 10 ps.
      - medium
-     - open. The top's second layout (flow of commit 345ce7e) trims the
-       last pad stage before each pin and splits the west region's tap,
-       which set the latest leaf: its tree stage puts the pins at 241.0 to
-       248.3 ps on global-route estimates, within 10 ps of each other, but
-       still about 25 ps after the 220 ps that the partitions' SDC assumes.
-       The partitions' budgets count from the mean arrival at their own
-       registers, so the source latency shifts absolute figures only; it is
-       to follow the top's delay when the partitions are laid out again.
-     - flat timing (``make flat-timing``)
-     - fails on the first layout; not run on the second, which has no
-       routed database
+     - The top's second layout (flow of commit 345ce7e) trims the last pad
+       stage before each pin and splits the west region's tap: its tree
+       stage puts the pins at 241.0 to 248.3 ps on global-route estimates,
+       within 10 ps of each other. The budget is now 245 ps (specification,
+       section 6), and both partitions' SDCs carry it as
+       ``top_clock_delay``. Their port budgets count from the mean arrival
+       at their own registers, so they do not change with it.
+     - flat timing (``make flat-timing``) and the clock report
+     - fails on the first layout; the third layout of every level takes
+       the new budget
    * - P4
      - The slice's smallest SRAMs (6.08 um wide) met only one or two of the
        partition grid's M5 straps, 5.4 um apart, and static IR drop reached

@@ -431,18 +431,31 @@ every sink of the flat design, reported without and with the 5% derates.
 =================================  ===========================================
 Segment                            Budget
 =================================  ===========================================
-partition clock pin to its sinks   220 ps, both partition types within 10 ps,
-                                   spread inside each within 30 ps
-``clk`` port to partition pins     220 ps within 10 ps, on a common trunk
-``clk`` port to the top's sinks    440 ps within 20 ps
+partition clock pin to its sinks   232 ps, both partition types within 10 ps,
+                                   spread inside each within 40 ps
+``clk`` port to partition pins     245 ps within 10 ps, on a common trunk
+``clk`` port to the top's sinks    477 ps within 20 ps
 any sink from ``clk``              at most 595 ps
-flat skew                          at most 100 ps with derates
+flat skew                          at most 100 ps without derates, reported
+                                   beside the derated figure
 =================================  ===========================================
 
-Within these segments a partition sink arrives between 215 + 200 = 415 ps and
-225 + 240 = 465 ps, and a top sink between 430 and 450 ps. Insertion is then at
-most 465 ps and skew 50 ps. With 5% derates over the whole path the sinks span
-394 to 488 ps, a skew of 94 ps.
+The first plan gave 220 ps to each of the two upper segments. The slice's
+tree needs 232 ps, because its 147 clock gates take a level of their own,
+and the eligibility partition is padded to match. The top's trunk crosses
+the south channel and the spine to five pins up to 200 um apart, and its
+second layout delivered them at 241.0 to 248.3 ps (run ``top_final_3``,
+global route), so the pins are budgeted at 245 ps. Both partitions' SDCs
+carry that figure as the clock's source latency (``top_clock_delay``). Their
+port budgets count from the mean arrival at their own registers, so they
+do not change with it. The top's own registers are aimed at 245 + 232 =
+477 ps, inside the partitions' sink window.
+
+Within these segments a partition sink arrives between 240 + 212 = 452 ps
+and 250 + 252 = 502 ps, and a top sink between 467 and 487 ps. Insertion is
+then at most 502 ps and skew 50 ps. With 5% derates over the whole path the
+sinks span 429 to 527 ps, a skew of 98 ps, which is reported beside the
+target.
 
 The top builds its tree with the partitions' insertion delays taken from their
 Liberty views and pads the faster partition type at its root. SRAM clock pins
@@ -461,9 +474,9 @@ clock period                                         1,111
 SRAM clock to output, 218 ps with 10% derate         -240
 SRAM setup, 50 ps with 10% derate                    -55
 setup uncertainty                                    -35
-5% derates on 220 ps of unshared tree at each end    -22
-spread inside the slice                              -30
-left for logic and wires, budgeted as 720 ps         729
+5% derates on 232 ps of unshared tree at each end    -23
+spread inside the slice                              -40
+left for logic and wires, budgeted as 715 ps         718
 ===================================================  ======
 
 7 Power

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 
 # Insertion from the clock pin to the registers and SRAMs at the slow
 # corner. The slice's tree, whose 147 clock gates take a level of their own,
-# reaches about 232 ps against the 220 ps budget, so both partition types
-# are matched there and the eligibility partition is padded up to it.
+# reaches about 232 ps, so both partition types are matched there and the
+# eligibility partition is padded up to it.
 set insertion_target 232.0
 set pad_master       BUFx4_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
