@@ -43,7 +43,7 @@ $(1)_ORFS = $(BUILD)/$(1)/synth/results/asap7/$(1)/base
 $(1)_CLOCKED_ENV = $$($(1)_ENV) CORNERS="slow fast"
 
 .PHONY: synth-$(2) floorplan-$(2) pdn-$(2) tap-$(2) scan-$(2) global-place-$(2) place-$(2)
-.PHONY: cts-$(2) global-route-$(2) equiv-$(2) route-$(2) final-$(2) views-$(2) images-$(2)
+.PHONY: cts-$(2) global-route-$(2) equiv-$(2) route-$(2) eco-$(2) final-$(2) views-$(2) images-$(2)
 
 synth-$(2):
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -107,9 +107,17 @@ route-$(2): global-route-$(2) equiv-$(2)
 	  $(BUILD)/$(1)/9_global_route.stamp $(COMMON_TCL) flow/common/detail_route.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/detail_route.tcl
 
-final-$(2): route-$(2)
+# The last setup, hold and slew misses are repaired on the routed layout
+# with extracted parasitics; a layout that meets timing passes unchanged.
+eco-$(2): route-$(2)
+	@$(RUN_STAGE) $(BUILD)/$(1)/10_eco.stamp $(BUILD)/$(1)/10_eco.odb $(BUILD)/$(1)/logs/10_eco.log \
+	  $(BUILD)/$(1)/10_detail_route.stamp $(COMMON_TCL) flow/common/eco.tcl $$($(1)_SDC) -- \
+	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/eco.tcl
+	@grep -h "^eco:" $(BUILD)/$(1)/logs/10_eco.log
+
+final-$(2): eco-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/11_final.stamp $(BUILD)/$(1)/11_final.odb $(BUILD)/$(1)/logs/11_final.log \
-	  $(BUILD)/$(1)/10_detail_route.stamp $(COMMON_TCL) flow/common/final.tcl $$($(1)_SDC) -- \
+	  $(BUILD)/$(1)/10_eco.stamp $(COMMON_TCL) flow/common/final.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/final.tcl
 	@$(RUN_STAGE) $(BUILD)/$(1)/11_gds.stamp $(BUILD)/$(1)/11_final.gds $(BUILD)/$(1)/logs/11_gds.log \
 	  $(BUILD)/$(1)/11_final.stamp flow/common/gds.sh -- \

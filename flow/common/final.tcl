@@ -2,7 +2,7 @@
 # final.tcl : final database, netlist and extracted parasitics
 # ==============================================================================
 source flow/common/setup.tcl
-load_clocked_stage 10_detail_route
+load_clocked_stage 10_eco
 global_connect
 
 # ------------------------------------------------------------------ database
