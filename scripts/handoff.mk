@@ -114,9 +114,13 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) $(if $(filter ats_top,$(HANDOFF
 # file equals the one just built.
 HANDOFF_COMMITTED_FILES = $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_func.sdc $(1)_shift.sdc
 
+# The clock report comes with the top, so that the partitions' views can
+# be committed on their own (HANDOFF_LEVELS="ats_slice ats_elig").
+HANDOFF_WITH_TOP = $(filter ats_top,$(HANDOFF_LEVELS))
+
 handoff-commit: handoff
-	@test -f $(CLOCK_REPORT) || { echo "handoff-commit: $(CLOCK_REPORT) is missing, make clock-report writes it"; exit 1; }
+	@$(if $(HANDOFF_WITH_TOP),test -f $(CLOCK_REPORT) || { echo "handoff-commit: $(CLOCK_REPORT) is missing (make clock-report)"; exit 1; })
 	@$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_COMMITTED)/$(level) && \
 	  cp $(addprefix $(HANDOFF_DIR)/$(level)/,$(call HANDOFF_COMMITTED_FILES,$(level))) $(HANDOFF_COMMITTED)/$(level)/ &&) true
-	@cp $(CLOCK_REPORT) $(HANDOFF_COMMITTED)/clock_report.rst
-	@echo "handoff-commit: $(HANDOFF_LEVELS) and the clock report copied into $(HANDOFF_COMMITTED)"
+	@$(if $(HANDOFF_WITH_TOP),cp $(CLOCK_REPORT) $(HANDOFF_COMMITTED)/clock_report.rst)
+	@echo "handoff-commit: $(HANDOFF_LEVELS)$(if $(HANDOFF_WITH_TOP), and the clock report) copied into $(HANDOFF_COMMITTED)"
