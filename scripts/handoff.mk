@@ -44,16 +44,20 @@ ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl \
 # Every LEF, Liberty, SDC and Verilog view starts with a comment that names
 # the run and the commit (scripts/handoff_header.sh): "#" lines in LEF and
 # SDC, "/* */" in Liberty and "//" in Verilog. GDS and SPEF carry none.
-# The two names reach the header through the environment, outside the
-# stamps' hash, so that a new commit or run name alone rebuilds no view and
-# a view that is up to date keeps the names it was written with. The
-# commit named is the last one that changed the design's sources, flow or
+# The two names reach the header through the environment. The commit named is the last one that changed the design's sources, flow or
 # constraints, so that a checkout that only adds the committed views or
 # documents rebuilds them with the same header.
 HANDOFF_COMMIT  = $(shell git log -1 --format=%h -- rtl sram constraints flow scripts designs)
 HANDOFF_RUN    ?= $(HANDOFF_COMMIT)
 HANDOFF_STAGE   = HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_COMMIT="$(HANDOFF_COMMIT)" $(RUN_STAGE)
-HANDOFF_SCRIPTS = scripts/handoff_header.sh scripts/handoff_views.sh
+
+# The names are also kept in a file that every headed view takes as an
+# input, rewritten only when they change, so that a view is written again
+# with new names rather than kept with old ones.
+HANDOFF_NAMES  := $(HANDOFF_DIR)/work/names
+$(shell mkdir -p $(HANDOFF_DIR)/work && { echo "$(HANDOFF_RUN) $(HANDOFF_COMMIT)" | cmp -s - $(HANDOFF_NAMES) || \
+  echo "$(HANDOFF_RUN) $(HANDOFF_COMMIT)" > $(HANDOFF_NAMES); })
+HANDOFF_SCRIPTS = scripts/handoff_header.sh scripts/handoff_views.sh $(HANDOFF_NAMES)
 
 .PHONY: handoff handoff-commit handoff-flat $(addprefix handoff-,ats_slice ats_elig ats_top)
 
@@ -74,7 +78,7 @@ handoff-$(1):
 	  $$($(1)_HANDOFF_DB).spef -- \
 	  sh -c 'for corner in slow typical fast; do cp $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_OUT)/$(1)_$$$$corner.spef || exit 1; done'
 	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/netlist.stamp $$($(1)_HANDOFF_OUT)/$(1).v $$($(1)_HANDOFF_WORK)/logs/netlist.log \
-	  $$($(1)_HANDOFF_DB).odb scripts/write_netlist.tcl scripts/handoff_header.sh -- \
+	  $$($(1)_HANDOFF_DB).odb scripts/write_netlist.tcl scripts/handoff_header.sh $(HANDOFF_NAMES) -- \
 	  sh -c 'DATABASE=$$($(1)_HANDOFF_DB).odb NETLIST=$$($(1)_HANDOFF_OUT)/$(1).v $(OPENROAD) -no_init -exit scripts/write_netlist.tcl && \
 	    scripts/handoff_header.sh $$($(1)_HANDOFF_OUT)/$(1).v "netlist of $(1)"'
 	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/views.stamp $$($(1)_HANDOFF_OUT)/$(1)_fast.lib $$($(1)_HANDOFF_WORK)/logs/views.log \
@@ -101,7 +105,7 @@ HANDOFF_FLAT = $(HANDOFF_DIR)/ats_top/ats_top_flat.v
 handoff-flat: handoff-ats_top
 	@$(HANDOFF_STAGE) $(HANDOFF_DIR)/work/flat.stamp $(HANDOFF_FLAT) $(HANDOFF_DIR)/work/logs/flat.log \
 	  $(foreach level,ats_top ats_slice ats_elig,$(HANDOFF_DIR)/$(level)/$(level).v) \
-	  scripts/handoff_flat.tcl scripts/handoff_header.sh -- \
+	  scripts/handoff_flat.tcl scripts/handoff_header.sh $(HANDOFF_NAMES) -- \
 	  sh -c 'cat $(foreach level,ats_top ats_slice ats_elig,$(HANDOFF_DIR)/$(level)/$(level).v) > $(HANDOFF_FLAT) && \
 	    scripts/handoff_header.sh $(HANDOFF_FLAT) "flat netlist of the block, ats_top with its partitions" && \
 	    NETLIST=$(HANDOFF_FLAT) sta -no_init -exit scripts/handoff_flat.tcl'
