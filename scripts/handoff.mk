@@ -44,7 +44,8 @@ ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl \
 # Every LEF, Liberty, SDC and Verilog view starts with a comment that names
 # the run and the commit (scripts/handoff_header.sh): "#" lines in LEF and
 # SDC, "/* */" in Liberty and "//" in Verilog. GDS and SPEF carry none.
-# The two names reach the header through the environment. The commit named is the last one that changed the design's sources, flow or
+# The two names reach the header through the environment. The commit
+# named is the last one that changed the design's sources, flow or
 # constraints, so that a checkout that only adds the committed views or
 # documents rebuilds them with the same header.
 HANDOFF_COMMIT  = $(shell git log -1 --format=%h -- rtl sram constraints flow scripts designs)
