@@ -183,6 +183,7 @@ xprop:
 signoff:
 	$(MAKE) views-slice views-elig
 	$(MAKE) gds-top final-timing-top views-top final-image-top
+	$(MAKE) handoff
 	signoff run signoff/ats_slice.toml --out $(BUILD)/signoff/ats_slice -j $(THREADS)
 	signoff run signoff/ats_elig.toml --out $(BUILD)/signoff/ats_elig -j $(THREADS)
 	tail -n +5 signoff/ats_top.bumps.toml | cmp - $(BUILD)/ats_top/ats_top.bumps.toml || \

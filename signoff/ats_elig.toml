@@ -60,3 +60,16 @@ model = ["sram/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sram/fakeregfile_32x46.v"]
+
+# Hand-off views, committed by make handoff-commit and built by make handoff
+[[rebuilt]]
+committed = "handoff/ats_elig/ats_elig.lef"
+built = "build/handoff/ats_elig/ats_elig.lef"
+
+[[rebuilt]]
+committed = "handoff/ats_elig/ats_elig_*.lib"
+built = "build/handoff/ats_elig/ats_elig_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ats_elig/ats_elig_*.sdc"
+built = "build/handoff/ats_elig/ats_elig_*.sdc"
