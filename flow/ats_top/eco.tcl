@@ -15,12 +15,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------ extraction
-proc extract_routed {name} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
+# Extraction drops the router's patches from the database it runs on, so it
+# runs in a session of its own and this stage only reads its SPEF.
+proc extract_stage {stage} {
+  global build
+  exec env EXTRACT_STAGE=$stage EXTRACT_SPEF=$build/$stage.spef \
+    openroad -no_init -exit $::env(TOP_FLOW)/extract.tcl > $build/logs/${stage}_extract.log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
+    read_spef -corner $corner $build/$stage.spef
   }
 }
 
@@ -37,8 +39,25 @@ proc eco_report {label} {
   puts $out
 }
 
-extract_routed 5_4_eco_before
+extract_stage 5_3_route
 eco_report before
+
+# ------------------------------------------------------------ decision
+# A routed layout that meets timing with margin goes on unchanged.
+set misses 0
+foreach corner {slow fast} {
+  if {[sta::worst_slack -corner $corner -max] < 2.0} { incr misses }
+  if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
+}
+unset_case_analysis [get_ports scan_en]
+incr misses [sta::max_slew_violation_count]
+incr misses [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+if {$misses == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build/5_3_route.odb $build/5_4_eco.odb
+  exit
+}
 
 # ------------------------------------------------------------ net snapshot
 # Each net's pins with their instances' places. A net whose entry changes
@@ -105,6 +124,6 @@ check_placement -verbose
 set_thread_count $::env(TOP_THREADS)
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 24
 
-extract_routed 5_4_eco_after
-eco_report after
 write_db $build/5_4_eco.odb
+extract_stage 5_4_eco
+eco_report after

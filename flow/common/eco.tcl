@@ -4,15 +4,21 @@
 source flow/common/setup.tcl
 
 # ------------------------------------------------------------------ extraction
-# The SDC measures the mean clock arrival for its port budgets, so the
-# routed parasitics are read before it.
+# Extraction drops the router's patches from the database it runs on, so it
+# runs in a session of its own and this stage only reads its SPEF. The SDC
+# measures the mean clock arrival for its port budgets, so the parasitics
+# are read before it.
+proc extract_stage {stage spef} {
+  exec env EXTRACT_STAGE=$stage EXTRACT_SPEF=$spef openroad -no_init -exit flow/common/extract.tcl \
+    > $::build_dir/logs/${stage}_extract.log 2>@1
+  foreach scene $::corners {
+    read_spef -corner $scene $spef
+  }
+}
+
 read_db $build_dir/10_detail_route.odb
 design_setup
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/10_eco_before.spef
-foreach scene $corners {
-  read_spef -corner $scene $build_dir/10_eco_before.spef
-}
+extract_stage 10_detail_route $build_dir/10_eco_before.spef
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -43,7 +49,7 @@ incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 if {$misses == 0} {
   puts "eco: nothing to repair"
-  save_stage 10_eco
+  file copy -force $build_dir/10_detail_route.odb $build_dir/10_eco.odb
   exit
 }
 
@@ -105,10 +111,6 @@ detailed_route -output_drc $report_dir/10_eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/10_eco_antennas.rpt
 
 # ------------------------------------------------------------------ result
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/10_eco_after.spef
-foreach scene $corners {
-  read_spef -corner $scene $build_dir/10_eco_after.spef
-}
-eco_report after
 save_stage 10_eco
+extract_stage 10_eco $build_dir/10_eco_after.spef
+eco_report after
