@@ -58,3 +58,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# Hand-off views, committed by make handoff-commit and built by make handoff
+[[rebuilt]]
+committed = "handoff/ats_slice/ats_slice.lef"
+built = "build/handoff/ats_slice/ats_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/ats_slice/ats_slice_*.lib"
+built = "build/handoff/ats_slice/ats_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ats_slice/ats_slice_*.sdc"
+built = "build/handoff/ats_slice/ats_slice_*.sdc"
