@@ -52,23 +52,30 @@ route_slack "global route"
 # alone, so the clock gates' SE pins on its tree stayed over the slew
 # limit; it is freed for this step, as in placement. The margins are 20%
 # because the second layout went from 11 pins over the limit at global
-# route to 38 once routed, the worst on a long net into u_elig.
+# route to 38 once routed, the worst on a long net into u_elig. Each
+# repair runs inside an incremental route, which then routes the nets
+# that it changed.
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
 route_slack "design repair"
 
+# In the third layout the timing repair left scan_out[19]'s last buffer
+# driving 71 fF round u_slice2 (no slew miss after design repair, one
+# after timing repair, 309 ps of setup), so slew is repaired again
+# between setup and hold.
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
 if {[catch {repair_timing -hold -hold_margin 8} message]} {
   puts "route: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
