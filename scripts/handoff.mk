@@ -48,17 +48,27 @@ ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl \
 # named is the last one that changed the design's sources, flow or
 # constraints, so that a checkout that only adds the committed views or
 # documents rebuilds them with the same header.
-HANDOFF_COMMIT  = $(shell git log -1 --format=%h -- rtl sram constraints flow scripts designs)
-HANDOFF_RUN    ?= $(HANDOFF_COMMIT)
-HANDOFF_STAGE   = HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_COMMIT="$(HANDOFF_COMMIT)" $(RUN_STAGE)
+# A partition's views name the last commit of the sources, the shared and
+# own flow and the constraints that it is built from; the top's, of all.
+HANDOFF_SOURCES           = rtl sram constraints designs flow/common scripts/run_stage.sh scripts/synth.sh \
+	scripts/scan_chains.py scripts/views.sh scripts/write_netlist.tcl scripts/handoff_views.sh \
+	scripts/handoff_sdc.tcl scripts/handoff_header.sh
+ats_slice_HANDOFF_SOURCES = $(HANDOFF_SOURCES) flow/ats_slice
+ats_elig_HANDOFF_SOURCES  = $(HANDOFF_SOURCES) flow/ats_elig
+ats_top_HANDOFF_SOURCES   = $(HANDOFF_SOURCES) flow scripts
+HANDOFF_COMMIT = $(shell git log -1 --format=%h -- $($(1)_HANDOFF_SOURCES))
+HANDOFF_NAMED  = $(or $(HANDOFF_RUN),$(call HANDOFF_COMMIT,$(1))) $(call HANDOFF_COMMIT,$(1))
+HANDOFF_STAGE  = HANDOFF_RUN="$(firstword $(call HANDOFF_NAMED,$(1)))" \
+	HANDOFF_COMMIT="$(lastword $(call HANDOFF_NAMED,$(1)))" $(RUN_STAGE)
 
-# The names are also kept in a file that every headed view takes as an
-# input, rewritten only when they change, so that a view is written again
-# with new names rather than kept with old ones.
-HANDOFF_NAMES  := $(HANDOFF_DIR)/work/names
-$(shell mkdir -p $(HANDOFF_DIR)/work && { echo "$(HANDOFF_RUN) $(HANDOFF_COMMIT)" | cmp -s - $(HANDOFF_NAMES) || \
-  echo "$(HANDOFF_RUN) $(HANDOFF_COMMIT)" > $(HANDOFF_NAMES); })
-HANDOFF_SCRIPTS = scripts/handoff_header.sh scripts/handoff_views.sh $(HANDOFF_NAMES)
+# The names are also kept in a file of each level that its headed views
+# take as an input, rewritten only when they change, so that a view is
+# written again with new names rather than kept with old ones.
+HANDOFF_NAMES = $(HANDOFF_DIR)/work/$(1)/names
+$(foreach level,ats_slice ats_elig ats_top,$(shell mkdir -p $(HANDOFF_DIR)/work/$(level) && \
+  { echo "$(call HANDOFF_NAMED,$(level))" | cmp -s - $(call HANDOFF_NAMES,$(level)) || \
+    echo "$(call HANDOFF_NAMED,$(level))" > $(call HANDOFF_NAMES,$(level)); }))
+HANDOFF_SCRIPTS = scripts/handoff_header.sh scripts/handoff_views.sh
 
 .PHONY: handoff handoff-commit handoff-flat $(addprefix handoff-,ats_slice ats_elig ats_top)
 
@@ -72,23 +82,23 @@ $(1)_HANDOFF_WORK = $(HANDOFF_DIR)/work/$(1)
 
 handoff-$(1):
 	@mkdir -p $$($(1)_HANDOFF_OUT) $$($(1)_HANDOFF_WORK)
-	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/gds.stamp $$($(1)_HANDOFF_OUT)/$(1).gds $$($(1)_HANDOFF_WORK)/logs/gds.log \
+	@$$(call HANDOFF_STAGE,$(1)) $$($(1)_HANDOFF_WORK)/gds.stamp $$($(1)_HANDOFF_OUT)/$(1).gds $$($(1)_HANDOFF_WORK)/logs/gds.log \
 	  $$($(1)_HANDOFF_DB).gds -- \
 	  cp $$($(1)_HANDOFF_DB).gds $$($(1)_HANDOFF_OUT)/$(1).gds
-	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/spef.stamp $$($(1)_HANDOFF_OUT)/$(1)_fast.spef $$($(1)_HANDOFF_WORK)/logs/spef.log \
+	@$$(call HANDOFF_STAGE,$(1)) $$($(1)_HANDOFF_WORK)/spef.stamp $$($(1)_HANDOFF_OUT)/$(1)_fast.spef $$($(1)_HANDOFF_WORK)/logs/spef.log \
 	  $$($(1)_HANDOFF_DB).spef -- \
 	  sh -c 'for corner in slow typical fast; do cp $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_OUT)/$(1)_$$$$corner.spef || exit 1; done'
-	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/netlist.stamp $$($(1)_HANDOFF_OUT)/$(1).v $$($(1)_HANDOFF_WORK)/logs/netlist.log \
-	  $$($(1)_HANDOFF_DB).odb scripts/write_netlist.tcl scripts/handoff_header.sh $(HANDOFF_NAMES) -- \
+	@$$(call HANDOFF_STAGE,$(1)) $$($(1)_HANDOFF_WORK)/netlist.stamp $$($(1)_HANDOFF_OUT)/$(1).v $$($(1)_HANDOFF_WORK)/logs/netlist.log \
+	  $$($(1)_HANDOFF_DB).odb scripts/write_netlist.tcl scripts/handoff_header.sh $$(call HANDOFF_NAMES,$(1)) -- \
 	  sh -c 'DATABASE=$$($(1)_HANDOFF_DB).odb NETLIST=$$($(1)_HANDOFF_OUT)/$(1).v $(OPENROAD) -no_init -exit scripts/write_netlist.tcl && \
 	    scripts/handoff_header.sh $$($(1)_HANDOFF_OUT)/$(1).v "netlist of $(1)"'
-	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/views.stamp $$($(1)_HANDOFF_OUT)/$(1)_fast.lib $$($(1)_HANDOFF_WORK)/logs/views.log \
-	  $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) -- \
+	@$$(call HANDOFF_STAGE,$(1)) $$($(1)_HANDOFF_WORK)/views.stamp $$($(1)_HANDOFF_OUT)/$(1)_fast.lib $$($(1)_HANDOFF_WORK)/logs/views.log \
+	  $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) $$(call HANDOFF_NAMES,$(1)) -- \
 	  $$($(1)_HANDOFF_ENV) scripts/handoff_views.sh views $(1) $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef \
 	    $$($(1)_HANDOFF_OUT) $$($(1)_HANDOFF_WORK)
-	@$$(HANDOFF_STAGE) $$($(1)_HANDOFF_WORK)/constraints.stamp $$($(1)_HANDOFF_OUT)/$(1)_shift.sdc \
+	@$$(call HANDOFF_STAGE,$(1)) $$($(1)_HANDOFF_WORK)/constraints.stamp $$($(1)_HANDOFF_OUT)/$(1)_shift.sdc \
 	  $$($(1)_HANDOFF_WORK)/logs/constraints.log \
-	  $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) \
+	  $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) $$(call HANDOFF_NAMES,$(1)) \
 	  scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl -- \
 	  $$($(1)_HANDOFF_CLOCKED) scripts/handoff_views.sh constraints $(1) $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef \
 	    $$($(1)_HANDOFF_OUT) $$($(1)_HANDOFF_WORK)
@@ -104,9 +114,9 @@ handoff-ats_top: handoff-ats_slice handoff-ats_elig
 HANDOFF_FLAT = $(HANDOFF_DIR)/ats_top/ats_top_flat.v
 
 handoff-flat: handoff-ats_top
-	@$(HANDOFF_STAGE) $(HANDOFF_DIR)/work/flat.stamp $(HANDOFF_FLAT) $(HANDOFF_DIR)/work/logs/flat.log \
+	@$(call HANDOFF_STAGE,ats_top) $(HANDOFF_DIR)/work/flat.stamp $(HANDOFF_FLAT) $(HANDOFF_DIR)/work/logs/flat.log \
 	  $(foreach level,ats_top ats_slice ats_elig,$(HANDOFF_DIR)/$(level)/$(level).v) \
-	  scripts/handoff_flat.tcl scripts/handoff_header.sh $(HANDOFF_NAMES) -- \
+	  scripts/handoff_flat.tcl scripts/handoff_header.sh $(call HANDOFF_NAMES,ats_top) -- \
 	  sh -c 'cat $(foreach level,ats_top ats_slice ats_elig,$(HANDOFF_DIR)/$(level)/$(level).v) > $(HANDOFF_FLAT) && \
 	    scripts/handoff_header.sh $(HANDOFF_FLAT) "flat netlist of the block, ats_top with its partitions" && \
 	    NETLIST=$(HANDOFF_FLAT) sta -no_init -exit scripts/handoff_flat.tcl'
