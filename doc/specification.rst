@@ -374,6 +374,28 @@ The top's width, 419.04 um, is then 12 + 74.304 + 12 + 149.472 + 12 +
 149.472 + 9.792 um: the east region loses 0.208 um. The next layout of every
 level takes these outlines; the layouts of this pass keep theirs.
 
+The third layout (run ``route_6``) was built on these outlines. Its
+eligibility partition measures 51.4% by the project's own check, but the
+slice holds 5,229 um2 of cells, 42 um2 more than ``route_3``, because the
+tree's branch balance adds delay stages and taps and its hold repair adds
+buffers, and measures 54.2%. At 54% with this cell area the slice's core
+must hold 14,570 um2, 66 um2 more than its 14,504 um2. One more 0.432 um
+step of width and two more rows give a core of 148.824 x 98.28 um
+(14,626 um2, 53.8%). The two slices then make the top 0.54 um higher, which
+its 2:1 outline and the 12 um limit on the spine and the south channel
+carry as follows.
+
+=========  ==================  ======================================
+Level      Outline (um)        Effect
+=========  ==================  ======================================
+ats_slice  149.904 x 99.36     53.8% at the cell area of ``route_6``
+ats_elig   74.304 x 198.18     two more rows, south channel 11.58 um
+ats_top    420.12 x 210.06     spine 11.34 um, east region 10.208 um
+=========  ==================  ======================================
+
+These outlines are for the next layout. Their die areas, 14,894, 14,725 and
+88,250 um2, lie within the goals of 15,066, 14,979 and 89,553 um2.
+
 The top outline is a 2:1 rectangle of about 396 x 198 um. Its width is the sum
 of the strips below, from west to east, and its height is half the width.
 

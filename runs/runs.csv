@@ -75,3 +75,19 @@ so_gs_6_final,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
 so_eq_4_1_cts,ats_top,signoff equiv,,,,,,,,top_netlist_equiv.rst
 so_eq_cts_fix,ats_top,signoff equiv,,,,,,,,top_netlist_equiv.rst
 so_gs_cts_fix,ats_top,signoff gatesim,,,,,,,,top_netlist_equiv.rst
+bench_top,ats_top,signoff design bench,,,,,,,,bench_occupancy_survivors.rst
+bench_elig,ats_elig,signoff design bench,,,,,,,,bench_occupancy_survivors.rst
+bench_slice,ats_slice,signoff design bench,,,,,,,,bench_occupancy_survivors.rst
+mut_seed2,ats_top,signoff mutants seed 2,,,,,,,,bench_occupancy_survivors.rst
+mut_seed2_after,ats_top,signoff mutants seed 2,,,,,,,,bench_occupancy_survivors.rst
+route_5,ats_elig,11_final,-0.0021,-0.002,0.0083,0,0,2191.3,0.523,third_layout.rst
+so_elig_9,ats_elig,signoff,-0.0021,-0.002,0.0083,0,0,2106.8,,third_layout.rst
+route_6,ats_elig,11_final,0.0076,0.000,0.0086,0,0,2148.7,0.520,third_layout.rst
+so_elig_10,ats_elig,signoff stopped,,,,,,,,third_layout.rst
+so_elig_11,ats_elig,signoff,0.0076,0.000,0.0086,0,0,2064.1,,third_layout.rst
+so_elig_12,ats_elig,signoff,0.0076,0.000,0.0086,0,0,2064.1,0.520,third_layout.rst
+route_6,ats_slice,11_final,0.0074,0.000,0.0046,0,0,5296.9,0.547,third_layout.rst
+so_slice_5,ats_slice,signoff,0.0074,0.000,0.0046,0,0,5229.2,0.547,third_layout.rst
+own_3,ats_elig,own_checks,,,,n/a,n/a,2064,0.514,third_layout.rst
+own_3,ats_slice,own_checks,,,,n/a,n/a,5229,0.542,third_layout.rst
+top_grt_6,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst

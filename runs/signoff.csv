@@ -6,9 +6,9 @@ ats_elig,bench_link_busy_to_ns,4159.6
 ats_elig,bench_release_latency_cycles,6
 ats_elig,bench_slice_extracts_per_kcycle,500
 ats_elig,bench_slice_inserts_per_kcycle,500
-ats_elig,cell_area_um2,2106.5
-ats_elig,core_area_um2,14482.7
-ats_elig,die_area_um2,14775
+ats_elig,cell_area_um2,2064.11
+ats_elig,core_area_um2,14392.9
+ats_elig,die_area_um2,14685.4
 ats_elig,excepted_endpoints,0
 ats_elig,exceptions,1
 ats_elig,hold_slack_ns,0.007718
@@ -17,7 +17,7 @@ ats_elig,power_mw,80.8321
 ats_elig,setup_slack_ns,0.000179
 ats_elig,synth_cells,14521
 ats_elig,timed_endpoints,8292
-ats_elig,wire_length_um,129985
+ats_elig,wire_length_um,126716
 ats_slice,bench_cycles,7109
 ats_slice,bench_desc_per_kcycle,1000
 ats_slice,bench_link_busy_from_ns,897.7
