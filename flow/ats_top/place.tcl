@@ -55,6 +55,32 @@ foreach port [get_ports {ing_* rel* dsc_* rsp_* tod[*] rst_n}] {
 }
 puts "place: [llength $port_registers] port registers at their pins"
 
+# Scan ports have no register of their own at the top, and global
+# placement put the buffer of scan_out[19] in the middle channel, 182 um
+# from its pin and across u_slice2, whose straight line the repair
+# buffering then followed (309 ps short in the third layout). Each scan
+# port's buffer starts at its pin as well.
+set port_buffers {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [lsearch -exact $port_registers $buffer] >= 0} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset - $width)}]
+  set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset - $row_height)}]
+  $buffer setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+  $buffer setPlacementStatus FIRM
+  lappend port_registers $buffer
+  lappend port_buffers $buffer
+}
+puts "place: [llength $port_buffers] scan port buffers at their pins"
+
 # ------------------------------------------------------------ link cells
 # Over u_elig the top has only M7, which runs north to south, so a net
 # between the west region and the rest of the top is routed round through
