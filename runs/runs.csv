@@ -91,3 +91,5 @@ so_slice_5,ats_slice,signoff,0.0074,0.000,0.0046,0,0,5229.2,0.547,third_layout.r
 own_3,ats_elig,own_checks,,,,n/a,n/a,2064,0.514,third_layout.rst
 own_3,ats_slice,own_checks,,,,n/a,n/a,5229,0.542,third_layout.rst
 top_grt_6,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst
+top_grt_6b,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst
+top_route_6,ats_top,5_3_route stopped,,,,0,4372,,,third_layout.rst

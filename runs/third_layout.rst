@@ -146,3 +146,49 @@ mutants, all / control         28/30,      26/30,
 
 The slice's 54.2% by the project's own check is over its 54%; the
 specification, section 5.1, derives the next outlines from route_6's area.
+
+4 Top
+=====
+
+The top was built from synthesis on the route_6 views at 8 threads. Its
+floorplan comes out at 419.04 x 209.52 um, with channels of 11.904 um, a
+south channel of 11.712 um and a spine of 11.88 um. The equiv gate passed
+(6 of 6) before the first detailed route.
+
+First global route (top_grt_6)
+------------------------------
+
+Setup after the global-route repair was -291.4 ps at the slow corner, on
+``u_slice0/scan_out[19]`` to the port ``scan_out[19]``. The port's buffer
+stood at (249.8, 4.6) um, in the middle channel, 182 um from its pin at
+x = 68 um and on the far side of u_slice2, so its net ran round u_slice2
+through the spine and the eligibility channel::
+
+   Net scan_out[19]
+    Wire capacitance: 70.978
+    place1449/Y output (BUFx6f_ASAP7_75t_SL) (250, 5)
+    scan_out[19] output port pin 3.000 (68, 0)
+
+Global placement had pulled the buffer toward the slice along the straight
+line, which crosses u_slice2, and the repair buffering followed that line.
+The second layout had the same geometry and got away with it (-0.2 ps).
+The detailed route of this database was stopped after its first iteration
+(4,372 markers in 18 minutes, against 5,756 in 19.5 minutes on the second
+layout), since its timing was far from met.
+
+Two changes followed. The global-route repairs now run inside incremental
+routes, so that the nets they change are routed again before their
+parasitics are read, and slew is repaired again after setup repair. Run
+again, that stage left no slew miss but the same -291.4 ps (top_grt_6b),
+so the cause lay in placement: every scan port's buffer now starts at its
+pin, as the port registers do. A trial of placement, tree and global route at 4 threads
+(scratch, not kept as a stage) then ended as below.
+
+======================  ===========  ===========  ==================
+Global route, slow      top_grt_6    top_grt_6b   port buffers fixed
+======================  ===========  ===========  ==================
+setup before repair     -342.3 ps    -342.3 ps    -86.7 ps
+setup after repair      -291.4 ps    -291.4 ps    +3.9 ps
+hold (fast)             +8.0 ps      +8.0 ps      +8.0 ps
+slew misses left        1            0            0
+======================  ===========  ===========  ==================
