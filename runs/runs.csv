@@ -93,3 +93,4 @@ own_3,ats_slice,own_checks,,,,n/a,n/a,5229,0.542,third_layout.rst
 top_grt_6,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst
 top_grt_6b,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst
 top_route_6,ats_top,5_3_route stopped,,,,0,4372,,,third_layout.rst
+top_grt_7,ats_top,5_2_repair,0.0039,,0.0080,0,n/a,,,third_layout.rst

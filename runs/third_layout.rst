@@ -181,14 +181,24 @@ routes, so that the nets they change are routed again before their
 parasitics are read, and slew is repaired again after setup repair. Run
 again, that stage left no slew miss but the same -291.4 ps (top_grt_6b),
 so the cause lay in placement: every scan port's buffer now starts at its
-pin, as the port registers do. A trial of placement, tree and global route at 4 threads
-(scratch, not kept as a stage) then ended as below.
+pin, as the port registers do. The top was then built again from
+placement (top_grt_7, at 8 threads, with the same figures as a 4-thread
+trial before it).
 
 ======================  ===========  ===========  ==================
-Global route, slow      top_grt_6    top_grt_6b   port buffers fixed
+Global route, slow      top_grt_6    top_grt_6b   top_grt_7
 ======================  ===========  ===========  ==================
 setup before repair     -342.3 ps    -342.3 ps    -86.7 ps
 setup after repair      -291.4 ps    -291.4 ps    +3.9 ps
 hold (fast)             +8.0 ps      +8.0 ps      +8.0 ps
 slew misses left        1            0            0
 ======================  ===========  ===========  ==================
+
+The tree stage of top_grt_7 puts the partition pins at 254.3 to 268.9 ps
+(GRT estimate, slow corner), 14.6 ps apart against 10 ps. The latest leaf,
+in the west region, sets a routed target of 495.8 ps, so the pins are
+aimed at 264.5 ps (slices) and 268.7 ps (u_elig). The last pad stage of
+u_slice0 and u_slice2 is a BUFx4 10.2 ps short of its aim, because no
+larger buffer of that stage adds the delay, and an extra pad stage is not
+tried. The pins are also about 20 ps past the 245 ps budget, because the
+west region's leaf sets the target.
