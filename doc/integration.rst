@@ -327,11 +327,13 @@ block does not check how ``tod`` moves.
 8 Hand-off views
 ================
 
-The hand-off folder ``handoff/`` is planned with one folder for each level
-(``ats_top``, ``ats_slice``, ``ats_elig``), holding the files below.
-``make handoff`` is to build it from the routed database of each level. The
-views and constraints are committed, while the GDS, SPEF and netlists are
-built and not committed.
+The hand-off folder ``handoff/`` has one folder for each level (``ats_top``,
+``ats_slice``, ``ats_elig``), holding the files below. ``make handoff``
+builds every view from the final database of each level into
+``build/handoff``, and ``make handoff-commit`` copies the committed ones into
+``handoff/``. Each text view begins with a comment that names its run and
+the last commit of the level's sources and flow. The sign-off command's
+rebuilt check compares the committed views with a fresh build.
 
 ==========================================  ==================================================  =========
 File                                        Content                                             Committed
@@ -341,20 +343,20 @@ File                                        Content                             
 ``LEVEL_CORNER.lib``                        timing model in mode func, tree propagated, no      yes
                                             boundary driver, for the corners slow (SS),
                                             typical (TT) and fast (FF)
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     constraints by mode (section 4.2)                   yes
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     constraints by mode, budgets written out so that    yes
+                                            the files stand alone (section 4.2)
 ``LEVEL.gds``                               layout                                              no
-``LEVEL.spef``                              extracted parasitics                                no
+``LEVEL_CORNER.spef``                       extracted parasitics                                no
 ``LEVEL.v``                                 netlist with its scan chains                        no
+``ats_top/ats_top_flat.v``                  the top's netlist with one of each partition        no
+``clock_report.rst``                        insertion, flat skew, partition pins, hold buffers  yes
 ==========================================  ==================================================  =========
 
-The target is not yet in the Makefile. Until it is, ``make views-slice``,
-``make views-elig`` and ``make views-top`` write the same views into
-``build/LEVEL/views``, and the GDS comes from ``make final-slice``,
-``make final-elig`` and ``make gds-top``. Every timing figure that passes
-through an SRAM rests on the kit's typical-only SRAM views and is an
-estimate. The views for hand-off are to come from the next layout of every
-level, and that layout's run records will replace the figures of this
-document.
+The committed views of both partitions come from their third layout
+(``route_6``, SIGNOFF PASS in ``so_slice_5`` and ``so_elig_12``). The top's
+views and the clock report are not committed yet, because the top's third
+layout is not finished. Every timing figure that passes through an SRAM
+rests on the kit's typical-only SRAM views and is an estimate.
 
 9 Open items
 ============
