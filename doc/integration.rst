@@ -229,10 +229,11 @@ shift  10,000 ps  1        ``constraints/ats_top_shift.sdc``   ``constraints/ats
 Chip timing on the Liberty views of the block needs none of these files,
 because the views model the block in mode func and the chip SDC sets the
 surroundings of the ports. The SDCs serve timing of the block's netlist and SPEF in
-place, in both modes. Each takes the reference pin of its port delays from
-the procedure ``at_mean_arrival`` of the sign-off installation
-(``/opt/signoff/sdc.tcl``), so it reads only where that is installed. A
-session that writes timing models sets ``boundary_drive`` to 0 and
+place, in both modes. The project's own SDCs take the reference pin of
+their port delays from the procedure ``at_mean_arrival`` of the sign-off
+installation, so they read only where that is installed. The hand-off
+SDCs (section 8) name that pin and stand alone. A session that writes
+timing models sets ``boundary_drive`` to 0 and
 ``::clock_tree_built`` to 1 before it reads the SDC, as
 ``flow/ats_top/views.tcl`` does.
 
@@ -367,22 +368,18 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-top, second layout, routing      35 router markers after 7 iterations, at the     top_route_5
-                                 south-edge pins and u_elig's output pins
-top, second layout, netlist      the final netlist fails the bench's activity     so_top_trial
-                                 run, so no IR drop was measured
-top, second layout, timing       setup -0.2 ps on one scan output, 38 pins over   so_top_trial
-                                 the slew limit
-top, first layout                slack, electrical, ir, clocks, macros and        so_top_2
-                                 levels open
-clock                            partition pins 241.0 to 248.3 ps against 220 ps  top_final_3,
+top, third layout                detailed route, ECO, final database, hand-off    top_grt_7
+                                 views and whole sign-off run not finished
+top, first layout                slack, electrical and ir open (the last whole    so_top_2
+                                 run of the top)
+clock                            partition pins 254.3 to 268.9 ps against 245 ps  top_grt_7,
                                  (estimate), flat skew 114.0 ps against 100 ps    own_1
-eligibility partition            static IR drop 1.06% against 1%                  so_elig_8
-slice                            utilization 54.9% against 54%                    route_3
-hand-off                         no ``make handoff`` target, SDCs that need the
-                                 sign-off installation, no report of the
-                                 ``scan_en`` tree, the top's power unsettled
+                                 on the first layout
+slice                            utilization 54.2% against 54%                    own_3
+hand-off                         the top's views and the clock report are not
+                                 committed, the ``scan_en`` tree's delay is not
+                                 reported, the top's power is unsettled
 ===============================  ===============================================  ==============
 
-The second layout has no flat timing, clock report, scan shift or IR drop
-figure, and the next layout is not yet built.
+Flat timing, the clock report and the scan shift through the top have not
+run on the third layout.
