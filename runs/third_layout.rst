@@ -117,16 +117,16 @@ utilization (own check)       54.2% (over 54%)     51.4%
 Both partitions give SIGNOFF PASS, with the rebuilt check comparing the
 committed hand-off views with those built from route_6.
 
-==========  ==================================================  ==========
-Run         Result                                              Level
-==========  ==================================================  ==========
-so_elig_11  29 pass; record fails on cell area and wire length  ats_elig
+==========  ====================================================  ==========
+Run         Result                                                Level
+==========  ====================================================  ==========
+so_elig_11  29 pass; record fails on cell area and wire length    ats_elig
             (2064.1 against 2106.5 um2, 126,720 against
             129,980 um), both moved by the new tree
-so_elig_12  SIGNOFF PASS, 30 checks, after the two figures were  ats_elig
+so_elig_12  SIGNOFF PASS, 30 checks, after the two figures were   ats_elig
             recorded (``--only placement,routing --record``)
-so_slice_5  SIGNOFF PASS, 30 checks                              ats_slice
-==========  ==================================================  ==========
+so_slice_5  SIGNOFF PASS, 30 checks                               ats_slice
+==========  ====================================================  ==========
 
 The sign-off figures of the two passing runs are listed below.
 
