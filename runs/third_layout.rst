@@ -202,3 +202,27 @@ u_slice0 and u_slice2 is a BUFx4 10.2 ps short of its aim, because no
 larger buffer of that stage adds the delay, and an extra pad stage is not
 tried. The pins are also about 20 ps past the 245 ps budget, because the
 west region's leaf sets the target.
+
+Detailed route (top_route_7)
+----------------------------
+
+The equiv gate passed on top_grt_7 (6 of 6), and gatesim on its database
+passed 24 of 24 (so_top_gs_grt7). The detailed route at 8 threads then
+went as below, against the second layout's full route (top_route_4), whose
+markers stuck at the south-edge pins and u_elig's output pins.
+
+=========  ===========================  =============================
+Iteration  top_route_7                  top_route_4 (second layout)
+=========  ===========================  =============================
+0          4,907 (22 min)               5,756 (19.5 min)
+1          712 (31 min)                 806 (27 min)
+2          525 (15 min)                 572 (16.5 min)
+3          36 (13 min)                  59 (13 min)
+4          10 (2 min)                   40 (1.7 min)
+=========  ===========================  =============================
+
+The route was still running when this record was written, so the ECO
+stage, the final database, the flat timing, the clock report and a whole
+sign-off run of the top are not in it. The per-iteration marker report
+that route.tcl asks for (``-drc_report_iter_step 1``) wrote no file in
+this run, so the markers' places were not read.

@@ -17,95 +17,92 @@ partition at the west, the four slices around the spine, the top's logic in
 the west and east regions and the channels, and the M8 and M9 supply mesh
 over all of it.
 
-**Status: not signed off.** Every level has a whole sign-off run. The
-slice gives SIGNOFF PASS (run `so_slice_4`). The eligibility partition is
-open on static IR drop alone (1.06% against 1%, run `so_elig_8`). The top's
-last whole run (`so_top_2`) is of its first layout and is open on six
-checks. Its second layout, which addresses them, was routed with 35 router
-markers left and checked in part (`so_top_trial`); its final netlist fails
-the bench's activity run. What is open is listed below and, item by item, in
-`signoff/pending`.
+**Status: not signed off.** Both partition types give SIGNOFF PASS on their
+third layout: the slice (run `so_slice_5`) and the eligibility partition
+(run `so_elig_12`). The top's last whole sign-off run (`so_top_2`) is of its
+first layout. Its third layout, on the partitions' third layouts, is
+built to its global route (setup +3.9 ps, hold +8.0 ps fast, no overflow,
+equiv and gatesim pass) and was in detailed routing when this was written,
+with no sign-off run yet. What is open is listed below and, item by item,
+in `signoff/pending`.
 
 ## Targets and results
 
-The RTL was frozen at commit 2a15b34; one change followed, the eligibility
-partition's table write guard of commit a495201 (design review item P2).
-The slice's figures come from the flow of commit ca85823 (runs `route_3`,
-`so_slice_4`, the sign-off run made on the RTL and bench of commit
-eadcf0b), the eligibility partition's from the flow of commit f8d2ce3 and
-the RTL of commit a495201 (runs `route_4`, `so_elig_8`, bench of commit
-cf79e7f). The top's sign-off figures are those of its first layout
-(placement and routing of commit 51403c0, pin clearance of commit c2ca0f6,
-runs `top_final_2`, `so_top_2`, `own_1`, on the partitions' earlier
-layouts); the figures marked "second layout" come from the top rebuilt on
-the flow of commit 345ce7e (runs `top_final_3`, `top_route_5`,
-`so_top_trial`), routed with 35 markers left. Records are in `runs/`, sign-off figures in
-`runs/signoff.csv` (written by `scripts/signoff_figures.py`). Timing is at
-the slow corner with the 5% derates (10% on the typical-only SRAM views)
-and 35 ps of setup uncertainty, unless marked fast. Figures that pass
-through an SRAM or partition view are estimates.
+The RTL was frozen at commit 2a15b34, with one later change, the
+eligibility partition's table write guard of commit a495201 (design review
+item P2). The partitions' figures come from their third layout (flow of
+commit c1dbd68, runs `route_6`, `so_slice_5`, `so_elig_12`, own checks
+`own_3`, bench of commit 91d2e77). The top's figures marked "third layout"
+come from the flow of commit 126d421 (runs `top_grt_7`, `top_route_7`, `so_top_gs_grt7`); the others are
+those of its first layout (runs `top_final_2`, `so_top_2`, `own_1`, on the
+partitions' earlier layouts). Records are in `runs/`, sign-off figures in
+`runs/signoff.csv`. Timing is at the slow corner with the 5% derates (10%
+on the typical-only SRAM views) and 35 ps of setup uncertainty, unless
+marked fast. Figures that pass through an SRAM or partition view are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | eligibility +0.2 ps; slice +13.3 ps; top -748.3 ps (second layout: -0.2 ps, one scan output) | so_elig_8, so_slice_4, so_top_2, so_top_trial |
-| Hold at SS and FF | slack of at least 0 | eligibility +7.7 ps (fast); slice +3.9 ps (fast); top -35.5 ps, flat -47.9 ps in shift (fast); second layout +1.1 ps | so_elig_8, so_slice_4, so_top_2, own_1, so_top_trial |
-| Partition insertion | about 220 ps, types within 10 ps | slice 232.0 ps, eligibility 224.3 ps (placement parasitics) | route_3, route_4 |
-| Partition pins from the top | within 10 ps | first layout 281.5 to 304.1 ps (22.6 ps apart); second layout 241.0 to 248.3 ps (global-route estimate), against a 220 ps budget | own_1, top_final_3 |
+| Setup at 900 MHz | slack of at least 0 | slice +7.4 ps; eligibility +7.6 ps; top: +3.9 ps at global route, third layout (first layout -748.3 ps) | so_slice_5, so_elig_12, top_grt_7 |
+| Hold at SS and FF | slack of at least 0 | slice +4.6 ps (fast); eligibility +8.6 ps (fast); top: +8.0 ps (fast) at global route, third layout | so_slice_5, so_elig_12, top_grt_7 |
+| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | slice 222.3 to 254.5 ps, mean 238.2; eligibility 222.5 to 243.5 ps, mean 232.7 (placement parasitics); skew at sign-off 39.4 and 24.7 ps | route_6, so_slice_5, so_elig_12 |
+| Partition pins from the top | 245 ps, within 10 ps | third layout 254.3 to 268.9 ps (global-route estimate, 14.6 ps apart) | top_grt_7 |
 | Insertion from `clk` | at most 595 ps | 562.9 ps, 591.1 ps with derates (first layout) | own_1 |
-| Flat skew | at most 100 ps | 114.0 ps, 164.5 ps with derates (fast 77.2 and 108.6 ps), first layout | own_1 |
-| Hold buffers | at most 10% of cell area | slice 3.96% (3.7% in route_3), eligibility 3.6%, top 3.58% (second layout 3.2%) | own_1, route_4, top_final_3 |
-| SLVT | at most 32% of cells | slice 14.8%, eligibility 14.6%, top 0.1% | route_3, route_4, own_1 |
-| Utilization (routed) | 54% slice, 52% eligibility | slice 54.9% (over), eligibility 51.4% | route_3, route_4 |
-| Top channels and outline | at most 12 um, 2:1 | 12.000 um widest, 2.000 | own_1 |
-| Routing | M1-M6 partitions, M1-M7 top | partitions and the top's first layout routed with 0 router markers, drc and lvs pass; the top's second layout held 33 to 46 markers from the 5th iteration on, and a 7-iteration trial left 35, at the south-edge pins and u_elig's output pins | so_elig_8, so_slice_4, so_top_2, top_route_4, top_route_5 |
-| Static IR drop | 1% partition, 2% top | eligibility 1.06% (over); slice 0.80%; top 5.79% (second layout's grid: 1.88% by OpenROAD's own analysis) | so_elig_8, so_slice_4, so_top_2, top_grid_ir |
-| Scan chains | at most 400 flops | 93 chains, longest 380; every flop on a chain; shift passes flat through the top (first layout); eligibility partition of route_4: 6 chains, longest 260, shift passes | own_1, own_2 |
-| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_func3 |
-| Release latency | at most 6 cycles | 6 | so_func3 |
-| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines and branches (top); both partitions pass both at their own level | so_func3, so_elig_8, so_slice_4 |
+| Flat skew | at most 100 ps without derates | 114.0 ps, 164.5 ps with derates (fast 77.2 and 108.6 ps), first layout | own_1 |
+| Hold buffers | at most 10% of cell area | slice 4.1%, eligibility 1.6%, top 2.9% (third layout, tree stage) | route_6, top_grt_7 |
+| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.9%, top 0.1% (first layout) | own_3, own_1 |
+| Utilization (routed) | at most 54% slice, 52% eligibility | slice 54.2% (over), eligibility 51.4% | own_3 |
+| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,771, 14,685 and 87,797 um2 | so_slice_5, so_elig_12, top_grt_7 |
+| Top channels and outline | at most 12 um, 2:1 | 11.904 um channels, 11.712 um south channel, 11.88 um spine, 2.000 | top_grt_7 |
+| Routing | M1-M6 partitions, M1-M7 top | partitions 0 router markers, drc and lvs pass; top: third layout 4,907, 712, 525, 36 and 10 markers after its first five detailed-route iterations, still routing (second layout: stuck at 33 to 46) | so_slice_5, so_elig_12, top_route_7 |
+| Static IR drop | 1% partition, 2% top | slice 0.63%, eligibility 0.55%; top 5.79% on its first layout (1.88% on the second layout's grid by OpenROAD's own analysis) | so_slice_5, so_elig_12, so_top_2, top_grid_ir |
+| Scan chains | at most 400 flops | slice 20 chains, longest 380; eligibility 6 chains, longest 260; every flop on a chain and each chain shifted on the routed netlists; top (first layout) 93 chains flat | own_3, own_1 |
+| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_5, so_elig_12 |
+| Release latency | at most 6 cycles | 6 | so_slice_5, so_elig_12 |
+| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20; 100% lines and branches; top draw with seed 2: 29 of 30, 19 of 20 | so_slice_5, so_elig_12, mut_seed2_after |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model
-and its vectors; the full RTL, frozen, with one later change for a failing
-test (design review item P2, now passing); the testbench with all eleven
-runs passing, every mutant of the draw caught and full line and branch
-coverage, run in CI; constraints by level and mode; synthesis, floorplan,
-grid, scan, placement, clock tree, routing and GDS of every level, with the
-hand-off views from the Makefile; a whole sign-off run of every level, and
-SIGNOFF PASS for the slice; scan shift through all 93 chains and the
-four-state reset run on the routed netlists of the first layout; the
-outlines derived again from the routed areas (specification, section 5.1);
-CI on a clean clone. Flat timing, the clock report and the target check
-ran on the first layout and fail on the items below.
+Closed: the specification, interface, integration notes and design review;
+the reference model and its vectors; the full RTL, frozen, with one later
+change for a failing test (design review item P2); the testbench with
+twelve runs, among them a directed admission case at a full port, run in
+CI; constraints by level and mode with the clock budgets as delivered
+(design review item P3); synthesis to GDS of both partitions with SIGNOFF
+PASS on each, an equivalence gate before every detailed route and an ECO
+stage after it; the hand-off views of both partitions, committed under
+`handoff/` and shown equal to a fresh build by the sign-off command's
+rebuilt check; the top's functional break of its second layout, traced to
+the tree stage's chain re-stitch and fixed (run record "Top netlist: chain
+re-stitch and equiv"); CI on a clean clone of commit 364d7fe, the last to
+change the flow, the scripts or the tests.
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- Eligibility partition: static IR drop of 1.06% against 1%, in the pin
-  channel between its register file columns, which one M5 strap pair
-  feeds (run record "Eligibility partition: table write guard and rebuild").
-- Slice: utilization of 54.9% against 54%. The derived outlines are for
-  the next layout of every level.
-- Top, second layout (flow of commit 345ce7e): detailed routing does not
-  converge; a 7-iteration trial left 35 markers, 10 where south-edge pins
-  meet the channel grid's M5 straps and 25 at u_elig's output pins beside
-  the top's M6 straps (run record "Top second pass: clock, mesh, repair,
-  rebuild"). On that database,
-  macros and clock slew pass, setup misses by 0.2 ps on one scan output,
-  hold passes, and 38 pins are over the slew limit. Its final netlist fails
-  the bench's activity run (discards from the 6th edge on), so sign-off
-  measured no IR drop; the tree stage's chain re-stitch, which removed 81
-  buffers, is the first suspect. OpenROAD's own analysis puts the grid's
-  drop at 1.88%. The partition pins stand at 241 to 248 ps, within 10 ps of
-  each other but about 25 ps after the partitions' 220 ps budget.
-- Top, first layout (the last whole run, `so_top_2`): setup -748.3 ps, hold
-  -35.5 ps, 310 pins over the slew limit, IR drop 5.79% with one VSS feed
-  point off its strap, one clock pin at 130 ps of slew, the slice's routed
-  LEF, the partition pins' 22.6 ps spread, and the flat skew of 114 ps. The
-  second layout addresses each of them but is not signed off.
-- The top's levels check: the eligibility partition has not passed a whole
-  run (it is open on IR drop).
+- Top, third layout: the detailed route, the ECO stage, the final database,
+  the hand-off views, the clock report and a whole sign-off run are not
+  finished (run record "Third layout: outlines, branch balance and ECO
+  stages"). The router had 10 markers left after five iterations when this
+  was written, where the second layout stuck at 33 to 46. The top's last
+  whole run is of its first layout (`so_top_2`), and its ir, slack and
+  electrical rows stay in `signoff/pending`.
+- Slice utilization of 54.2% against 54% by the project's own check. The
+  branch balance and its hold repair added 42 um2. The specification,
+  section 5.1, derives the next outlines (slice 149.904 x 99.36 um,
+  eligibility partition 74.304 x 198.18 um, top 420.12 x 210.06 um).
+- Partition pins from the top: 14.6 ps apart and about 20 ps past the 245 ps
+  budget at global route. Two slice pins are 10 ps short of their aim
+  because the last pad stage's largest buffer is not enough, and no stage
+  is added.
+- Flat timing, the clock report and the top's own checks have not run on
+  the third layout; their last figures are those of the first layout
+  (`own_1`), which fail on flat skew and hold.
+- Two mutants of the draw with seed 2 (a stage clock gate enabled in every
+  cycle, PARAM reads in idle slots) change no output, so no bench at the
+  ports catches them; they are within the bars (run record "Bench:
+  admission at a full port, mutant survivors").
+- The hand-off views and the clock report of the top, and release 1.0.
 
 ## Documents
 
