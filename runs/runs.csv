@@ -94,5 +94,5 @@ top_grt_6,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst
 top_grt_6b,ats_top,5_2_repair,-0.2914,,0.0080,0,n/a,,,third_layout.rst
 top_route_6,ats_top,5_3_route stopped,,,,0,4372,,,third_layout.rst
 top_grt_7,ats_top,5_2_repair,0.0039,,0.0080,0,n/a,,,third_layout.rst
-top_route_7,ats_top,5_3_route running,,,,0,10,,,third_layout.rst
+top_route_7,ats_top,5_3_route stopped,,,,0,3,,,third_layout.rst
 so_top_gs_grt7,ats_top,signoff gatesim,,,,,,,,third_layout.rst

@@ -219,10 +219,19 @@ Iteration  top_route_7                  top_route_4 (second layout)
 2          525 (15 min)                 572 (16.5 min)
 3          36 (13 min)                  59 (13 min)
 4          10 (2 min)                   40 (1.7 min)
+5          3                            40
+6          3                            35
 =========  ===========================  =============================
 
-The route was still running when this record was written, so the ECO
+The route was in its 7th iteration (a stubborn-tiles pass) with 3 markers
+when the session stopped, which ended the run without a database. The ECO
 stage, the final database, the flat timing, the clock report and a whole
-sign-off run of the top are not in it. The per-iteration marker report
+sign-off run of the top are therefore not in this record.
+
+The placed third layout is committed as ``doc/images/ats_top_third_placed.png``
+(``make image-top`` on top_grt_7's placement, written by
+``flow/ats_top/image.tcl`` and ``image.py``): u_elig at the west, the four
+slices round the spine, the top's cells in the south channel, the
+eligibility channel, the spine and the east region. The per-iteration marker report
 that route.tcl asks for (``-drc_report_iter_step 1``) wrote no file in
 this run, so the markers' places were not read.

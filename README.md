@@ -22,9 +22,10 @@ third layout: the slice (run `so_slice_5`) and the eligibility partition
 (run `so_elig_12`). The top's last whole sign-off run (`so_top_2`) is of its
 first layout. Its third layout, on the partitions' third layouts, is
 built to its global route (setup +3.9 ps, hold +8.0 ps fast, no overflow,
-equiv and gatesim pass) and was in detailed routing when this was written,
-with no sign-off run yet. What is open is listed below and, item by item,
-in `signoff/pending`.
+equiv and gatesim pass). Its detailed route reached 3 markers and was
+stopped by the end of the session, so it has no routed database and no
+sign-off run yet (placed layout: `doc/images/ats_top_third_placed.png`).
+What is open is listed below and, item by item, in `signoff/pending`.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ estimates.
 | Utilization (routed) | at most 54% slice, 52% eligibility | slice 54.2% (over), eligibility 51.4% | own_3 |
 | Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,771, 14,685 and 87,797 um2 | so_slice_5, so_elig_12, top_grt_7 |
 | Top channels and outline | at most 12 um, 2:1 | 11.904 um channels, 11.712 um south channel, 11.88 um spine, 2.000 | top_grt_7 |
-| Routing | M1-M6 partitions, M1-M7 top | partitions 0 router markers, drc and lvs pass; top: third layout 4,907, 712, 525, 36 and 10 markers after its first five detailed-route iterations, still routing (second layout: stuck at 33 to 46) | so_slice_5, so_elig_12, top_route_7 |
+| Routing | M1-M6 partitions, M1-M7 top | partitions 0 router markers, drc and lvs pass; top: third layout 4,907, 712, 525, 36, 10, 3 and 3 markers after its first seven detailed-route iterations, stopped in the 8th by the end of the session without a database (second layout: stuck at 33 to 46) | so_slice_5, so_elig_12, top_route_7 |
 | Static IR drop | 1% partition, 2% top | slice 0.63%, eligibility 0.55%; top 5.79% on its first layout (1.88% on the second layout's grid by OpenROAD's own analysis) | so_slice_5, so_elig_12, so_top_2, top_grid_ir |
 | Scan chains | at most 400 flops | slice 20 chains, longest 380; eligibility 6 chains, longest 260; every flop on a chain and each chain shifted on the routed netlists; top (first layout) 93 chains flat | own_3, own_1 |
 | Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_5, so_elig_12 |
@@ -83,8 +84,8 @@ Open, each listed in `signoff/pending` or in the run records:
 - Top, third layout: the detailed route, the ECO stage, the final database,
   the hand-off views, the clock report and a whole sign-off run are not
   finished (run record "Third layout: outlines, branch balance and ECO
-  stages"). The router had 10 markers left after five iterations when this
-  was written, where the second layout stuck at 33 to 46. The top's last
+  stages"). The router had 3 markers left after seven iterations when the
+  session stopped it, where the second layout stuck at 33 to 46. The top's last
   whole run is of its first layout (`so_top_2`), and its ir, slack and
   electrical rows stay in `signoff/pending`.
 - Slice utilization of 54.2% against 54% by the project's own check. The
