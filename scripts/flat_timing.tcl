@@ -12,15 +12,76 @@ source [file join [file dirname [info script]] flat_design.tcl]
 check_annotation
 
 # ------------------------------------------------------------------ constraints
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers (integration notes, section 4.1), as the top's own sessions
+# read them, where the partitions are views. In this session the
+# partitions' registers are registers too, and the SDC's at_mean_arrival
+# would count from the mean over every register of the block. The SDC is
+# therefore read with each at_mean_arrival replaced by top_mean_arrival:
+# the top register nearest the top registers' mean at this corner.
+proc top_mean_arrival {clock} {
+  global partitions
+  set prefixes {}
+  foreach {instance level} $partitions {
+    lappend prefixes $instance/
+  }
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies $clock]} {
+    flat_fail "top_mean_arrival: $clock reaches no register"
+  }
+  set top {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [sta::get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside && [dict size $corners] == 1} {
+      dict set top $pin [lindex [dict values $corners] 0]
+    }
+  }
+  if {[dict size $top] < 100} {
+    flat_fail "top_mean_arrival: only [dict size $top] top registers found"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+  set best ""
+  dict for {pin time} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  set ::top_reference [list [sta::get_full_name $best] [sta::time_sta_ui $mean]]
+  return [list -clock $clock -reference_pin $best]
+}
+
+set sdc_file constraints/ats_top_$mode.sdc
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+set replaced [regsub -all {\[at_mean_arrival clk\]} $sdc_text {[top_mean_arrival clk]} sdc_text]
+if {$replaced != 1} {
+  flat_fail "$sdc_file: expected one at_mean_arrival, found $replaced"
+}
+set flat_sdc $out/ats_top_${mode}_$corner.flat.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
 set clock_tree_built 1
-read_sdc constraints/ats_top_$mode.sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+puts [format "flat: reference %s, top registers' mean %.1f ps" {*}$::top_reference]
 
 # OpenSTA passes no clock edge through a gate whose test enable is held at
 # 1, so in shift the registers behind gates would go untimed. scan_en
 # switches here instead, with the scan ports' budget.
 if {$mode eq "shift"} {
-  set reference [at_mean_arrival clk]
+  set reference [top_mean_arrival clk]
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}$reference -max 4000 [get_ports scan_en]
   set_input_delay {*}$reference -min 0 [get_ports scan_en]

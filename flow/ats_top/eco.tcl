@@ -32,13 +32,16 @@ proc eco_report {label} {
       [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
   }
   unset_case_analysis [get_ports scan_en]
-  append out [format "  slew %d capacitance %d (scan_en free)" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  append out [format "  fast hold %.1f slew %d capacitance %d (scan_en free)" \
+    [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set_case_analysis 0 [get_ports scan_en]
   puts $out
 }
 
 extract_stage 5_3_route
+# Hold from scan_en as in global route (grt.tcl), counted with it free,
+# from the register nearest the mean on the extracted wires
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 eco_report before
 
 # ------------------------------------------------------------ decision
@@ -50,6 +53,9 @@ proc eco_misses {} {
     if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
   }
   unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
+  }
   incr misses [sta::max_slew_violation_count]
   incr misses [sta::max_capacitance_violation_count]
   set_case_analysis 0 [get_ports scan_en]

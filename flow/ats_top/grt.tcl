@@ -32,7 +32,15 @@ write_db $build/5_1_global_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+# scan_en is held at 0 in func, but hold is repaired with it free, and then
+# it switches with the minimum delay that the shift timing gives it (0 from
+# the mean arrival, final_timing.tcl). Without it the fourth layout's
+# routed top missed hold at the fast corner by 6.4 ps from scan_en to the
+# scan enables of u_ingress, which no repair had seen. No maximum is set,
+# so func setup is not touched. The reference register is chosen on the
+# global routes.
 estimate_parasitics -global_routing
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 proc route_slack {label} {
   foreach corner {slow fast} {
     puts [format "route: %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
