@@ -112,12 +112,13 @@ route has not finished, so the top has no sign-off run yet.
      - The parameter banks stand in a column along the west edge and the
        regfiles in two columns along the east edge, facing a pin channel
        between them (section 5.2).
-     - eligibility layout route_6 and its sign-off run so_elig_12, and the
+     - eligibility layout route_7 and its sign-off run so_elig_14, and the
        floorplan check (``scripts/floorplan_check.tcl``, items macro-pins and
-       pin-side)
-     - routed with 0 markers, SIGNOFF PASS (so_elig_12). CI runs the floorplan
-       check on the slice only, and no recorded run applies it to route_6 of
-       u_elig.
+       pin-side) on its final database (run fp_elig_7)
+     - routed with 0 markers, SIGNOFF PASS (so_elig_14). fp_elig_7 passes
+       every item: 13 macros, none with a blocked pin edge, and 246 signal
+       pins, none off the spine edge. CI runs the floorplan check on the
+       slice only.
    * - R7
      - ``scan_en`` was registered and scanned. In shift its port register
        loads chain data, and the first 0 drops every scan enable for one

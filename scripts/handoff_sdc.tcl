@@ -26,3 +26,23 @@ if {$::env(LEVEL) eq "ats_top"} {
 }
 
 write_sdc -no_timestamp $::env(SDC)
+
+# Derates by library cell come out in a different order from run to run,
+# which the rebuilt check reads as a change, so each run of them is sorted.
+set channel [open $::env(SDC)]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set sorted {}
+set block {}
+foreach line [concat $lines [list ""]] {
+  if {[string match "set_timing_derate *" $line]} {
+    lappend block $line
+    continue
+  }
+  lappend sorted {*}[lsort $block]
+  set block {}
+  lappend sorted $line
+}
+set channel [open $::env(SDC) w]
+puts -nonewline $channel [join [lrange $sorted 0 end-1] \n]\n
+close $channel
