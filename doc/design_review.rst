@@ -89,10 +89,14 @@ route has not finished, so the top has no sign-off run yet.
        each burst covers the largest frame (section 2.5).
      - wrap, in which a group idle since 1,000 ns takes a frame at
        3,000,001,000 ns and backlogs cross the 2^32 ns wrap, with idle tables
-       carried by maintenance waits
-     - passes on the RTL (so_slice_5, so_elig_12). No run reaches the forced
-       maintenance slot of a busy link (once in 65,536 cycles), so the 83.9 ms
-       sweep is not simulated.
+       carried by maintenance waits, and then a link kept busy for 133,000
+       words through two forced maintenance slots, in which BUCKET 2 to 5
+       stand 3 s stale and only the forced slots can raise them
+     - passes on the RTL (bench of run bench_wrap_busy). With the forced slot
+       removed, or moved one word early, in a scratch copy of the RTL, the
+       read of BUCKET 3 after the first forced slot fails. Forced slots visit
+       BUCKET 3 and 4 only, so group words, the pointer's wrap from 1,151 to
+       0 and the full 83.9 ms sweep (75.5 million cycles) are not simulated.
    * - R5
      - Configuration accesses to state words were not in link order. A write
        of BUCKET[7] followed by a descriptor of scheduler 7 let the

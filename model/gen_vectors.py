@@ -69,6 +69,13 @@ EXTRACT_CYCLE = 5
 # every two cycles.
 OPERATION_PARITY = 0
 
+# Words sent back to back from a reset keep the ingress FIFO busy from the
+# first word on. By then the issue register has taken three maintenance slots,
+# so the pointer stands at BUCKET 3, and the link loses one slot to a forced
+# maintenance slot after every 65,536 words.
+RESET_MAINTENANCE_SLOTS = 3
+FORCED_MAINTENANCE_WORDS = 65536
+
 LIMIT_MAX = (1 << 29) - 1
 LENGTH_MAX = (1 << m.LENGTH_BITS) - 1
 
@@ -114,6 +121,7 @@ class Run:
         self.quiet = True
         self.retire_after = None
         self.retire_queue = deque()
+        self.aged = set()
         self.word_count = 0
         self.counts = {"words": 0, "inserts": 0, "discards": 0, "reads": 0,
                        "releases": 0, "lost": 0}
@@ -137,8 +145,11 @@ class Run:
         # Maintenance must change nothing outside the maintenance waits.
         if self.tod_value is None:
             return
+        # Words aged on purpose are left out until written again, and the run
+        # that aged them accounts for every maintenance slot meanwhile.
         if indices is None:
             indices = range(m.STATE_WORDS)
+        indices = [index for index in indices if index not in self.aged]
         for tod in self.segment_ends():
             for index in indices:
                 assert not self.model.state.stale(index, tod), \
@@ -165,6 +176,7 @@ class Run:
             assert step == 0 and self.settled
             self.wait(MAINTENANCE_WAIT)
             self.model.state.maintain(value)
+            self.aged.clear()
         self.check_fresh()
 
     def wait(self, cycles):
@@ -238,12 +250,17 @@ class Run:
     def write(self, table, address, data, half=0, stale=False):
         self.model.apply(Command(0, table, half, address, data).word())
         self.send(Command(0, table, half, address, data).word(), EXPECT_NONE)
-        if stale:
-            return
         if table == TABLE_BUCKET:
-            self.check_fresh([address])
+            index = address
         elif table == TABLE_GROUP_TIME and address < m.GROUPS:
-            self.check_fresh([m.SCHEDULERS + address])
+            index = m.SCHEDULERS + address
+        else:
+            return
+        if stale:
+            self.aged.add(index)
+            return
+        self.aged.discard(index)
+        self.check_fresh([index])
 
     def read(self, table, address, half=0):
         if table in (TABLE_TOP, TABLE_SLICE):
@@ -300,7 +317,7 @@ class Run:
                 self.model.state.param[scheduler]).group
             self.check_fresh([scheduler, m.SCHEDULERS + group])
             if self.retire_after is not None:
-                assert self.ready_all_high and self.tod_step > 0
+                assert self.ready_all_high
                 if signed(outcome.value - self.tod_value, 32) <= 0:
                     self.retire_queue.append((self.word_count, port,
                                               descriptor.handle))
@@ -1040,8 +1057,162 @@ def run_wrap():
         run.read(TABLE_GROUP_TIME, group)
     run.wait(32)
     run.registers()
+
+    busy_link(run)
     run.end()
     return run
+
+
+def busy_link(run):
+    rng = run.rng
+    one = m.FRACTION_ONE
+    base = run.tod_value
+    idle_age = 3_000_000_000
+    watched = (2, 3, 4, 5)
+    fillers = [16 * index + rng.randrange(16) for index in range(1, 64)]
+    groups = 8
+    burst = 2048
+    spacing = 16
+    window = 256
+    turn = {"frame": 0, "read": 0}
+
+    run.comment("busy link tables with tod held")
+    for group in range(groups):
+        run.group(group, base - 200_000, LIMIT_MAX)
+    for index, scheduler in enumerate(fillers):
+        rate_inv = rng.randint(1, 4)
+        run.scheduler(scheduler, rate_inv, covering_burst(rate_inv),
+                      index % groups, q(base - 150_000, fraction(rng)))
+    for scheduler in watched:
+        run.group(96 + scheduler, base - 20_000, LIMIT_MAX)
+        run.scheduler(scheduler, one, covering_burst(one), 96 + scheduler,
+                      q(base - 20_000))
+    run.drain()
+
+    # From the reset on, every word follows the one before it on the link,
+    # so the pointer moves only in forced slots. Tables survive the reset.
+    run.comment("reset, then no empty cycle until the end of the busy part")
+    run.reset()
+    run.retire_after = 1024
+    first = run.word_count
+    pointer = RESET_MAINTENANCE_SLOTS
+    window_start = {"slot": -window // 2, "tod": base}
+    readable = ([(TABLE_BUCKET, scheduler, half) for scheduler in fillers
+                 for half in (0, 1)]
+                + [(TABLE_GROUP_TIME, group, 0) for group in range(groups)])
+
+    def slot():
+        return run.word_count - first
+
+    # tod advances 1 ns a word, a window of 256 words at a time, in TOD
+    # records that take no cycle. Windows change halfway between forced slots,
+    # so tod holds for 128 words either side of each one.
+    def pace():
+        if slot() - window_start["slot"] >= window:
+            window_start["slot"] += window
+            window_start["tod"] += window
+            run.tod(window_start["tod"])
+
+    # Each arrival lies in the window before the current one, so the frame is
+    # due when sent but was not due two windows earlier. This keeps short the
+    # bench's search back for the cycle in which a released frame became due.
+    def filler_frame():
+        pace()
+        index = turn["frame"]
+        turn["frame"] += 1
+        arrival = (window_start["tod"] - window + 1
+                   + (slot() - window_start["slot"]) // 2)
+        outcome = run.frame(rng.choice(fillers), index % m.PORTS,
+                            frame_length(rng), arrival)
+        assert outcome.kind == "insert"
+        assert signed(outcome.value - run.tod_value, 32) <= 0
+
+    def filler_read():
+        # every other read is a watched bucket, the rest table words in use
+        pace()
+        index = turn["read"]
+        turn["read"] += 1
+        if index % 2 == 0:
+            run.read(TABLE_BUCKET, watched[index // 2 % len(watched)])
+        else:
+            run.read(*rng.choice(readable))
+
+    def fill_to(target, every):
+        while slot() < target:
+            if slot() % every == 0:
+                filler_frame()
+            else:
+                filler_read()
+
+    def forced_slot():
+        nonlocal pointer
+        forced = pointer - RESET_MAINTENANCE_SLOTS + 1
+        assert slot() == forced * FORCED_MAINTENANCE_WORDS
+        assert slot() - window_start["slot"] == window // 2
+        assert run.model.state.maintain_word(pointer, run.tod_value)
+        run.aged.discard(pointer)
+        pointer += 1
+
+    def watched_frame(scheduler, kind):
+        outcome = run.frame(scheduler, scheduler % m.PORTS, 1000 + scheduler,
+                            base - 5000)
+        assert outcome.kind == kind
+        if kind == "discard":
+            assert outcome.reason == "residence"
+        else:
+            assert outcome.value == base - 5000
+
+    # A bucket left idle for 3 s reads 1.29 s ahead of local time, so a frame
+    # of its scheduler is discarded until maintenance raises the bucket.
+    run.comment("buckets 2 to 5 idle for 3 s")
+    for scheduler in watched:
+        run.write(TABLE_BUCKET, scheduler,
+                  q(base - idle_age - 1000 * scheduler, fraction(rng)),
+                  stale=True)
+    for scheduler in watched:
+        run.read_both(TABLE_BUCKET, scheduler)
+    assert run.model.state.stale_words(base) == list(watched)
+
+    run.comment("one descriptor in 16 words up to the first forced slot")
+    fill_to(FORCED_MAINTENANCE_WORDS - burst, spacing)
+    run.comment("one descriptor a word around the first forced slot")
+    fill_to(FORCED_MAINTENANCE_WORDS - 1, 1)
+    watched_frame(3, "discard")
+    forced_slot()
+    run.read_both(TABLE_BUCKET, 3)
+    watched_frame(3, "insert")
+    fill_to(FORCED_MAINTENANCE_WORDS + burst, 1)
+
+    # The frame of scheduler 4 takes the slot right after the forced slot,
+    # so its bucket comes from the maintenance write by forwarding.
+    run.comment("one descriptor in 16 words up to the second forced slot")
+    fill_to(2 * FORCED_MAINTENANCE_WORDS - burst, spacing)
+    run.comment("one descriptor a word around the second forced slot")
+    fill_to(2 * FORCED_MAINTENANCE_WORDS - 1, 1)
+    watched_frame(4, "discard")
+    forced_slot()
+    watched_frame(4, "insert")
+    watched_frame(5, "discard")
+    watched_frame(2, "discard")
+    fill_to(2 * FORCED_MAINTENANCE_WORDS + burst, 1)
+
+    # Buckets 2 and 5 are still stale and are written fresh before the link
+    # goes idle, because the next empty cycle visits BUCKET 5.
+    run.comment("watched buckets read back, stale ones written fresh")
+    for scheduler in watched:
+        run.read_both(TABLE_BUCKET, scheduler)
+    for scheduler in (2, 5):
+        run.write(TABLE_BUCKET, scheduler, q(run.tod_value - 20_000))
+    assert not run.model.state.stale_words(run.tod_value)
+    assert pointer == RESET_MAINTENANCE_SLOTS + 2
+    assert slot() < 3 * FORCED_MAINTENANCE_WORDS
+    run.retire_after = None
+
+    run.drain()
+    for scheduler in watched:
+        run.read_both(TABLE_BUCKET, scheduler)
+    run.wait(32)
+    run.registers()
 
 
 # -----------------------------------------------------------------------------
