@@ -8,11 +8,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# ------------------------------------------------------------ mode
-# Shift is on.  scan_en is buffered to every scan enable and clock gate
-# test enable without a register, so the constant reaches all of them.
-set_case_analysis 1 [get_ports scan_en]
-
 # ------------------------------------------------------------ derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -38,6 +33,14 @@ set_load 3 [all_outputs]
 # Budgets count from the mean clock arrival at the top's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# ------------------------------------------------------------ mode
+# Shift is on.  scan_en is buffered to every scan enable and clock gate
+# test enable without a register, so the constant reaches all of them.
+# It is set after the reference is taken: OpenSTA passes no edge through a
+# clock gate whose test enable is held at 1, and the mean would leave out
+# every register behind a gate (10.7 ps earlier on the fifth pass).
+set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------ scan chains
 set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*]}]

@@ -206,10 +206,12 @@ where the chains are idle. ``relN_ready`` drives its channel's output
 register and skid buffer without a port register, which leaves it 576 ps
 inside the block.
 
-``scan_en`` has no budget. Each mode holds it constant by case analysis, so
-its changes are not timed, and it reaches every scan enable and clock gate
-test enable without a register. It must settle before the first edge of
-``clk`` in the new mode. The delay of its tree is not yet reported.
+``scan_en`` reaches every scan enable and clock gate test enable without a
+register, and each mode's SDC holds it constant by case analysis. Its
+changes are timed with the scan ports' budget in shift: it may change
+from 0 ns to 4 ns after the mean clock arrival. The flow repairs hold from
+it to that minimum, and the top's shift timing and the flat timing check
+both bounds.
 
 4.2 Constraint files
 --------------------

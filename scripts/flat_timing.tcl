@@ -81,8 +81,8 @@ puts [format "flat: reference %s, top registers' mean %.1f ps" {*}$::top_referen
 # 1, so in shift the registers behind gates would go untimed. scan_en
 # switches here instead, with the scan ports' budget.
 if {$mode eq "shift"} {
-  set reference [top_mean_arrival clk]
   unset_case_analysis [get_ports scan_en]
+  set reference [top_mean_arrival clk]
   set_input_delay {*}$reference -max 4000 [get_ports scan_en]
   set_input_delay {*}$reference -min 0 [get_ports scan_en]
 }
