@@ -459,7 +459,7 @@ Segment                            Budget
 =================================  ===========================================
 partition clock pin to its sinks   232 ps, both partition types within 10 ps,
                                    spread inside each within 40 ps
-``clk`` port to partition pins     245 ps within 10 ps, on a common trunk
+``clk`` edge to partition pins     245 ps within 10 ps, on a common trunk
 ``clk`` port to the top's sinks    477 ps within 20 ps
 any sink from ``clk``              at most 595 ps
 flat skew                          at most 100 ps without derates, reported
@@ -474,8 +474,11 @@ second layout delivered them at 241.0 to 248.3 ps (run ``top_final_3``,
 global route), so the pins are budgeted at 245 ps. Both partitions' SDCs
 carry that figure as the clock's source latency (``top_clock_delay``). Their
 port budgets count from the mean arrival at their own registers, so they
-do not change with it. The top's own registers are aimed at 245 + 232 =
-477 ps, inside the partitions' sink window.
+do not change with it. A source latency counts from the clock edge, so the
+pin figure includes the boundary driver of ``clk`` (9.6 ps at the slow
+corner), which the insertion and skew figures leave out. The top's own
+registers are aimed at 245 + 232 = 477 ps, inside the partitions' sink
+window.
 
 Within these segments a partition sink arrives between 240 + 212 = 452 ps
 and 250 + 252 = 502 ps, and a top sink between 467 and 487 ps. Insertion is

@@ -104,15 +104,17 @@ proc measure {} {
     dict set table $group [list $earliest [expr {$sum / [llength $values]}] $latest [llength $values]]
   }
 
-  # Partition clock pins, from the leaf cells on the clock net inside
+  # Partition clock pins, from the leaf cells on the clock net inside.
+  # They count from the clock edge, boundary driver included, because the
+  # partitions' source latency counts from that edge.
   set pins {}
   foreach {instance level} $partitions {
     set late  Inf
     set early Inf
     foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
       if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
-      set late  [expr {min($late, [rise_arrival $pin max] - $origin_late)}]
-      set early [expr {min($early, [rise_arrival $pin min] - $origin_early)}]
+      set late  [expr {min($late, [rise_arrival $pin max])}]
+      set early [expr {min($early, [rise_arrival $pin min])}]
     }
     if {$late == Inf} {
       flat_fail "no clock arrival at $instance/clk"

@@ -153,9 +153,10 @@ append text [paragraph "One clock tree from the ``clk`` port reaches [thousands 
   registers of ``u_elig``, ``u_slice0`` to ``u_slice3`` and the top, and the clock pins of the\
   SRAMs. The figures of this report come from flat static timing of run $run in mode func,\
   with the routed netlist and extracted parasitics of every level read into one session.\
-  Arrivals are those of the rising edge, counted from the first cells on the ``clk`` net,\
-  which the boundary driver reaches [ps $slow_origin] ps (slow) and [ps $fast_origin] ps (fast)\
-  after the clock edge. Derated figures carry the constraints' 5% on cells and wires and 10%\
+  Arrivals are those of the rising edge. Insertion and skew count from the first cells on\
+  the ``clk`` net, which the boundary driver reaches [ps $slow_origin] ps (slow) and\
+  [ps $fast_origin] ps (fast) after the clock edge, and the partition clock pins from the\
+  clock edge. Derated figures carry the constraints' 5% on cells and wires and 10%\
   on SRAM cells. Every SRAM figure rests on the kit's typical-only SRAM model and is an\
   estimate."]
 append text "\n[paragraph "The netlists and parasitics of run $run are listed below."]\n"
@@ -214,8 +215,9 @@ append text [paragraph "Each partition is built and timed with a latency of\
   [format %g $pin_latency] ps from ``clk`` to its clock pin (``top_clock_delay`` in\
   ``constraints/ats_partition.sdc``), which the arrival at the slow corner may miss by\
   [format %g $pin_tolerance] ps. That latency is ideal in the partitions' own timing, so the\
-  arrival without derates is held to it. The arrival at each pin in run $run is listed below\
-  in ps."]
+  arrival without derates is held to it. It is a source latency, which counts from the clock\
+  edge, so unlike the insertion delay the arrival here includes the boundary driver. The\
+  arrival at each pin in run $run is listed below in ps."]
 set rows {}
 foreach instance $partitions {
   set row [list "``$instance``"]

@@ -169,11 +169,16 @@ foreach {instance level} $partitions {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-  # Clock arrival at the partition's clock pin, from the cells it feeds
+  # Clock arrival at the partition's clock pin, from the cells it feeds.
+  # It is taken midway between early and late, as the register mean is and
+  # as the flow aims it, because the partition's SDC gives the 245 ps as a
+  # source latency, which carries no derate.
   set clock_loads {}
   foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
     if {[get_property $pin direction] eq "input"} {
-      lappend clock_loads [get_property $pin arrival_max_rise]
+      set late  [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      lappend clock_loads [expr {($late + $early) / 2}]
     }
   }
   if {[llength $clock_loads] == 0} {
