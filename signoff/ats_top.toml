@@ -116,3 +116,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# Hand-off views, committed under handoff/ and built again by make handoff
+[[rebuilt]]
+committed = "handoff/ats_top/ats_top.lef"
+built = "build/handoff/ats_top/ats_top.lef"
+
+[[rebuilt]]
+committed = "handoff/ats_top/ats_top_*.lib"
+built = "build/handoff/ats_top/ats_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ats_top/ats_top_*.sdc"
+built = "build/handoff/ats_top/ats_top_*.sdc"
