@@ -492,6 +492,24 @@ are taken off the tool's macro tree and hung on the register tree, because the
 tool otherwise clocks them well before the flops. Clock wires are estimated
 with M5 resistance.
 
+The routed block of the fifth top pass delivers the figures below (clock
+report of run 2ae1d5e, flat timing of every level's routed netlist and
+extracted parasitics, slow corner unless marked fast).
+
+=================================  ==========================================
+Segment                            Delivered
+=================================  ==========================================
+``clk`` edge to partition pins     241.3 to 250.2 ps, 8.9 ps apart
+``clk`` port to any sink           509.6 ps, 535.1 ps with derates
+flat skew                          81.6 ps (128.4 ps derated), fast 55.8 ps
+                                   (84.7 ps derated)
+top registers                      428.0 to 496.1 ps, mean 468.8 ps
+partition registers                429.4 to 509.6 ps, means 463.7 to 472.3 ps
+=================================  ==========================================
+
+Inside the slice the sign-off spread is 52.4 ps (run so_slice_7), above
+the 40 ps of the table.
+
 The slice's SRAM path sets the period. Read data passes the bypass select,
 three 32-bit compares and the entry select to the next level's read address and
 this level's write data. Its budget is derived below.

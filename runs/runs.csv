@@ -118,3 +118,19 @@ so_top_p8,ats_top,signoff probe,0.0015,,0.0070,0,,1858.9,,fourth_layout.rst
 so_top_lvs8,ats_top,signoff lvs only,,,,,,,,fourth_layout.rst
 so_elig_prefix,ats_elig,signoff lvs and drc on renamed GDS,,,,,,,,fourth_layout.rst
 flat_8,ats_top,own flat timing,-0.0061,-0.1179,-0.0101,,,,,fourth_layout.rst
+flat_9,ats_top,own flat timing probe on top_eco_9 (top reference),0.0009,0.000,-0.0062,,,,,top_fifth_pass.rst
+fp_elig_7,ats_elig,floorplan check on 11_final,,,,,,2150.5,0.519,top_fifth_pass.rst
+so_elig_15,ats_elig,signoff,0.0052,0.000,0.0085,0,0,2065.8,,top_fifth_pass.rst
+so_slice_8,ats_slice,signoff,0.0123,0.000,0.0010,0,0,5218.1,,top_fifth_pass.rst
+top_cts_11,ats_top,4_2_cts_repair,0.0042,,0.0079,,,,,top_fifth_pass.rst
+top_grt_11,ats_top,5_2_repair,0.0076,,0.0160,0,n/a,,,top_fifth_pass.rst
+bench_wrap_busy,ats_top,signoff bench coverage mutants (wrap with busy link),,,,,,,,top_fifth_pass.rst
+top_route_9,ats_top,5_3_route,,,,0,0,,,top_fifth_pass.rst
+top_eco_10,ats_top,5_4_eco nothing to repair,0.0104,,0.0020,n/a,n/a,,,top_fifth_pass.rst
+top_final_9,ats_top,6_final own timing,0.0108,0.000,0.0013,,,,,top_fifth_pass.rst
+so_top_slack9,ats_top,signoff parasitics and slack only,0.0102,,0.0023,,,,,top_fifth_pass.rst
+own_5,all,own checks (scan targets xprop),,,,,,,,top_fifth_pass.rst
+flat_10,ats_top,own flat timing,0.0052,0.000,0.0023,,,,,top_fifth_pass.rst
+clock_2ae1d5e,ats_top,own clock report,,,,,,,,top_fifth_pass.rst
+so_top_9,ats_top,signoff (stale pending rows and record),0.0102,,0.0023,0,0,1856.9,,top_fifth_pass.rst
+so_top_10,ats_top,signoff,0.0102,,0.0023,0,0,1856.9,,top_fifth_pass.rst

@@ -44,15 +44,15 @@ ats_top,bench_link_busy_to_ns,4159.6
 ats_top,bench_release_latency_cycles,6
 ats_top,bench_slice_extracts_per_kcycle,500
 ats_top,bench_slice_inserts_per_kcycle,500
-ats_top,cell_area_um2,1636.75
-ats_top,core_area_um2,86894.5
-ats_top,die_area_um2,86894.5
+ats_top,cell_area_um2,1856.91
+ats_top,core_area_um2,88250.4
+ats_top,die_area_um2,88250.4
 ats_top,excepted_endpoints,0
 ats_top,exceptions,2
-ats_top,hold_slack_ns,-0.035468
+ats_top,hold_slack_ns,0.002293
 ats_top,period_ns,1.111
 ats_top,power_mw,276.941
-ats_top,setup_slack_ns,-0.748279
+ats_top,setup_slack_ns,0.010154
 ats_top,synth_cells,7677
 ats_top,timed_endpoints,11650
 ats_top,wire_length_um,181758
