@@ -216,3 +216,10 @@ jobs (so_top_10), with the top's hand-off views in its rebuilt check:
   balance.
 * The slice's sign-off skew of 52.4 ps against 40 ps, which needs a new
   slice layout and the top after it.
+* The ECO stage reads the SDC before the SPEF, so its reference register
+  is chosen on timing without wires. On this pass it read hold +2.0 ps at
+  the fast corner where a session that reads the SPEF first reads +1.3 ps
+  (sign-off +2.3 ps). It was left as it is, because the change would run
+  the ECO again on a layout that passes.
+* The grid stage's own drop analysis read 1.61% on VSS where sign-off
+  reads 1.91%, so it underestimates the top's drop by about 0.3 points.
