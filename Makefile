@@ -176,20 +176,48 @@ xprop:
 # ------------------------------------------------------------------ sign-off of every level
 # Whole runs of the sign-off command on the partitions, then the top, then
 # the project's own checks. Failures listed in signoff/pending leave a
-# level OPEN rather than failed.
-.PHONY: signoff readme-image
+# level OPEN rather than failed. The partitions' whole runs go on while the
+# top is built, each with PARTITION_SIGNOFF_JOBS jobs beside the top's
+# TOP_THREADS; the top's whole run takes SIGNOFF_JOBS jobs.
+SIGNOFF_JOBS           ?= $(THREADS)
+PARTITION_SIGNOFF_JOBS ?= 3
+.PHONY: signoff signoff-slice signoff-elig signoff-top top-handoff readme-image
+.PHONY: release release-slice release-elig release-top
 # The top's make rules read the partitions' views when make starts, so the
 # top is made by a second make once the views exist.
 signoff:
 	$(MAKE) views-slice views-elig
+	$(MAKE) -j3 signoff-slice signoff-elig top-handoff
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+signoff-slice:
+	signoff run signoff/ats_slice.toml --out $(BUILD)/signoff/ats_slice -j $(PARTITION_SIGNOFF_JOBS)
+
+signoff-elig:
+	signoff run signoff/ats_elig.toml --out $(BUILD)/signoff/ats_elig -j $(PARTITION_SIGNOFF_JOBS)
+
+top-handoff:
 	$(MAKE) gds-top final-timing-top views-top final-image-top
 	$(MAKE) handoff
-	signoff run signoff/ats_slice.toml --out $(BUILD)/signoff/ats_slice -j $(THREADS)
-	signoff run signoff/ats_elig.toml --out $(BUILD)/signoff/ats_elig -j $(THREADS)
+
+signoff-top:
 	tail -n +5 signoff/ats_top.bumps.toml | cmp - $(BUILD)/ats_top/ats_top.bumps.toml || \
 	  { echo "signoff: the grid stage moved the bumps, copy them into signoff/ats_top.bumps.toml"; exit 1; }
-	signoff run signoff/ats_top.toml --out $(BUILD)/signoff/ats_top -j $(THREADS)
-	$(MAKE) own-checks
+	signoff run signoff/ats_top.toml --out $(BUILD)/signoff/ats_top -j $(SIGNOFF_JOBS)
+
+# The release bars, after make signoff: nothing may be open. The top's
+# levels check reads the partitions' whole runs of make signoff.
+release: release-slice release-elig release-top
+
+release-slice:
+	signoff run signoff/ats_slice.toml --release --out $(BUILD)/release/ats_slice -j $(PARTITION_SIGNOFF_JOBS)
+
+release-elig:
+	signoff run signoff/ats_elig.toml --release --out $(BUILD)/release/ats_elig -j $(PARTITION_SIGNOFF_JOBS)
+
+release-top:
+	signoff run signoff/ats_top.toml --release --out $(BUILD)/release/ats_top -j $(SIGNOFF_JOBS)
 
 # README picture, reduced from the routed top's picture
 readme-image: final-image-top
