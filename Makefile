@@ -191,10 +191,13 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 
+# A level's rebuilt check reads its hand-off views, so they are made first.
 signoff-slice:
+	$(MAKE) handoff-ats_slice
 	signoff run signoff/ats_slice.toml --out $(BUILD)/signoff/ats_slice -j $(PARTITION_SIGNOFF_JOBS)
 
 signoff-elig:
+	$(MAKE) handoff-ats_elig
 	signoff run signoff/ats_elig.toml --out $(BUILD)/signoff/ats_elig -j $(PARTITION_SIGNOFF_JOBS)
 
 top-handoff:
@@ -211,9 +214,11 @@ signoff-top:
 release: release-slice release-elig release-top
 
 release-slice:
+	$(MAKE) handoff-ats_slice
 	signoff run signoff/ats_slice.toml --release --out $(BUILD)/release/ats_slice -j $(PARTITION_SIGNOFF_JOBS)
 
 release-elig:
+	$(MAKE) handoff-ats_elig
 	signoff run signoff/ats_elig.toml --release --out $(BUILD)/release/ats_elig -j $(PARTITION_SIGNOFF_JOBS)
 
 release-top:
