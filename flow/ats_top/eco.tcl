@@ -9,10 +9,6 @@ set_parasitics
 set_repair_cells
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-
 # ------------------------------------------------------------ extraction
 # Extraction drops the router's patches from the database it runs on, so it
 # runs in a session of its own and this stage only reads its SPEF.
@@ -39,6 +35,16 @@ proc eco_report {label} {
 }
 
 extract_stage 5_3_route
+
+# The SDC is read on the extracted wires, since its port budgets count
+# from the register nearest the mean clock arrival, and that register is
+# chosen when the SDC is read. Read ahead of the SPEF, the choice fell on
+# timing without wires: the release build's ECO then read hold +5.9 ps at
+# the slow corner where the routed top misses by 8.7 ps (scan_in[92]).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 # Hold from scan_en as in global route (grt.tcl), counted with it free,
 # from the register nearest the mean on the extracted wires
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
