@@ -149,8 +149,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Electrical repair runs only where the routed top has a slew or
+# capacitance violation. On the release build, with none, repair_design
+# stopped on a 42-pin net that the incremental global route had reached at
+# one pin only (RSZ-0074), before hold was repaired.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+} else {
+  puts "eco: no slew or capacitance violation, electrical repair skipped"
+}
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal crashed the resizer on the fourth layout's routed top
 # (signal 11 in Resizer::stitchTrees), so setup is repaired without it.
