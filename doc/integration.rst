@@ -131,12 +131,14 @@ measured so far are listed below.
 ==============================  =====  ========================  ========  ============
 Level                           Limit  Static drop               Power     Run
 ==============================  =====  ========================  ========  ============
-ats_slice                       1%     0.80%                     48.4 mW   so_slice_4
-ats_elig                        1%     1.06%                     80.8 mW   so_elig_8
-ats_top, first layout           2%     5.79%                     276.9 mW  so_top_2
-ats_top, second layout's grid   2%     1.88% (OpenROAD's own                top_grid_ir
-                                       analysis)
+ats_slice                       1%     0.64%                     48.8 mW   so_slice_10
+ats_elig                        1%     0.59%                     80.9 mW   so_elig_16
+ats_top, fifth pass             2%     1.58% VDD, 1.91% VSS      276.9 mW  so_top_10
 ==============================  =====  ========================  ========  ============
+
+The partitions' figures are those of the release build. The top of the
+release build has not had its drop analysed; the fifth pass's top stood
+on the same grid.
 
 The top's power figure came out at 196.2, 83.4 and 276.9 mW in three runs on
 one database, and the cause is not known (run record "Partition rebuild:
@@ -356,11 +358,14 @@ File                                        Content                             
 ``clock_report.rst``                        insertion, flat skew, partition pins, hold buffers  yes
 ==========================================  ==================================================  =========
 
-The committed views of both partitions come from their third layout
-(``route_6``, SIGNOFF PASS in ``so_slice_5`` and ``so_elig_12``). The top's
-views and the clock report are not committed yet, because the top's third
-layout is not finished. Every timing figure that passes through an SRAM
-rests on the kit's typical-only SRAM views and is an estimate.
+The committed views of all three levels come from the release build
+(run record "Release build: a clean checkout to sign-off"): the
+partitions' from their routed layouts (SIGNOFF PASS in ``so_slice_10`` and
+``so_elig_16``, and with the release bars), the top's from its layout
+before the ECO, which misses hold on one endpoint at sign-off
+(``so_top_11``). The clock report is that of the same layouts (run
+689f8f4). Every timing figure that passes through an SRAM rests on the
+kit's typical-only SRAM views and is an estimate.
 
 9 Open items
 ============
@@ -371,18 +376,15 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-top, third layout                detailed route, ECO, final database, hand-off    top_grt_7
-                                 views and whole sign-off run not finished
-top, first layout                slack, electrical and ir open (the last whole    so_top_2
-                                 run of the top)
-clock                            partition pins 254.3 to 268.9 ps against 245 ps  top_grt_7,
-                                 (estimate), flat skew 114.0 ps against 100 ps    own_1
-                                 on the first layout
-slice                            utilization 54.2% against 54%                    own_3
-hand-off                         the top's views and the clock report are not
-                                 committed, the ``scan_en`` tree's delay is not
-                                 reported, the top's power is unsettled
+top sign-off                     hold -12.1 ps (slow) on ``scan_in[92]`` to       so_top_11
+                                 ``u_output3.fill[0]``; the ECO's repair and
+                                 the top's whole and release runs follow
+partition clock pins             233.5 to 243.7 ps against 245 ± 10 ps            clock report
+                                                                                  of 689f8f4
+partition output budgets         u_slice3 ``rel_length[2]`` holds 24.4 ps         flat_11
+                                 outside (slow), u_slice0 ``rel_handle[2]``
+                                 20.7 ps (fast), against 20 ps
+slice skew                       53.6 ps against 40 ps inside a partition         so_slice_10
+top IR, clock slew, drc, lvs     not run on the release build's top; 1.91% VSS    so_top_10
+                                 on the fifth pass
 ===============================  ===============================================  ==============
-
-Flat timing, the clock report and the scan shift through the top have not
-run on the third layout.

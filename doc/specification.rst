@@ -492,22 +492,25 @@ are taken off the tool's macro tree and hung on the register tree, because the
 tool otherwise clocks them well before the flops. Clock wires are estimated
 with M5 resistance.
 
-The routed block of the fifth top pass delivers the figures below (clock
-report of run 2ae1d5e, flat timing of every level's routed netlist and
-extracted parasitics, slow corner unless marked fast).
+The routed block of the release build delivers the figures below (clock
+report of run 689f8f4, flat timing of every level's routed netlist and
+extracted parasitics, slow corner unless marked fast). Its partition pins
+miss the 245 ps budget by up to 11.5 ps; the fifth top pass, on the
+earlier slice layout, delivered 241.3 to 250.2 ps (clock report of run
+2ae1d5e).
 
 =================================  ==========================================
 Segment                            Delivered
 =================================  ==========================================
-``clk`` edge to partition pins     241.3 to 250.2 ps, 8.9 ps apart
-``clk`` port to any sink           509.6 ps, 535.1 ps with derates
-flat skew                          81.6 ps (128.4 ps derated), fast 55.8 ps
-                                   (84.7 ps derated)
-top registers                      428.0 to 496.1 ps, mean 468.8 ps
-partition registers                429.4 to 509.6 ps, means 463.7 to 472.3 ps
+``clk`` edge to partition pins     233.5 to 243.7 ps, 10.2 ps apart
+``clk`` port to any sink           502.7 ps, 527.8 ps with derates
+flat skew                          82.4 ps (128.5 ps derated), fast 57.9 ps
+                                   (86.2 ps derated)
+top registers                      422.0 to 488.0 ps, mean 459.6 ps
+partition registers                420.3 to 502.7 ps, means 455.5 to 465.4 ps
 =================================  ==========================================
 
-Inside the slice the sign-off spread is 52.4 ps (run so_slice_7), above
+Inside the slice the sign-off spread is 53.6 ps (run so_slice_10), above
 the 40 ps of the table.
 
 The slice's SRAM path sets the period. Read data passes the bypass select,

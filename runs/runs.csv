@@ -134,3 +134,15 @@ flat_10,ats_top,own flat timing,0.0052,0.000,0.0023,,,,,top_fifth_pass.rst
 clock_2ae1d5e,ats_top,own clock report,,,,,,,,top_fifth_pass.rst
 so_top_9,ats_top,signoff (stale pending rows and record),0.0102,,0.0023,0,0,1856.9,,top_fifth_pass.rst
 so_top_10,ats_top,signoff,0.0102,,0.0023,0,0,1856.9,,top_fifth_pass.rst
+rel_build,all,make signoff from a clean checkout (41b7a7a then de6e0ef),,,,,,,,release_build.rst
+so_slice_9,ats_slice,signoff (rebuilt fails: earlier views),0.0208,,0.0046,0,0,5219.0,,release_build.rst
+so_slice_10,ats_slice,signoff,0.0208,,0.0046,0,0,5219.0,,release_build.rst
+rel_slice_1,ats_slice,signoff --release,0.0208,,0.0046,0,0,5219.0,,release_build.rst
+so_elig_16,ats_elig,signoff,0.0052,,0.0085,0,0,2065.8,,release_build.rst
+rel_elig_1,ats_elig,signoff --release,0.0052,,0.0085,0,0,2065.8,,release_build.rst
+top_route_10,ats_top,5_3_route 124 min,,,,0,0,,,release_build.rst
+top_eco_11,ats_top,5_4_eco nothing to repair (reference without wires),0.0023,,0.0030,n/a,n/a,,,release_build.rst
+so_top_11,ats_top,signoff stopped after slack (hold scan_in[92]),,,-0.0121,,,,,release_build.rst
+rel_top_1,ats_top,signoff --release stopped after slack,,,-0.0121,,,,,release_build.rst
+top_eco_12,ats_top,5_4_eco stopped (RSZ-0074 in repair_design),0.0118,,-0.0087,,,,,release_build.rst
+top_eco_13,ats_top,5_4_eco 1 hold buffer then full detailed route,0.0118,,-0.0087,,,,,release_build.rst

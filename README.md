@@ -16,57 +16,59 @@ and `top_eco_10`, `make readme-image`): the eligibility partition at the
 west, the four slices around the spine, and the top's cells in the west
 and east regions, the spine and the channels.
 
-**Status: every level signed off; release 1.0 not yet declared.** Both
-partition types give SIGNOFF PASS on their fourth layout, on the outlines of the specification, section 5.1 (runs
-`so_slice_8`, `so_elig_15`). The top was built again on them with the
-grid, tree and via-cell fixes of the fourth layout's probe: 0 router
-markers, and no ECO needed. Its whole sign-off run `so_top_9` passed every
-check but record, whose figures were those of an older layout, and found
-nothing under the three pending rows for clocks, lvs and drc, so the rows
-are gone. With the figures recorded, the whole run `so_top_10` gives
-SIGNOFF PASS on the top, built by the flow of commit b472cc4, with the
-hand-off views of commit 37e4c6e in its rebuilt check. Release 1.0 is not
-declared: it needs `make signoff` from a clean checkout with an empty build
-folder, and `signoff run --release` on each level, which have not been
-run. What is open is listed
-below and in `signoff/pending`.
+**Status: release 1.0 not declared; the partitions are signed off, the top
+is not.** A clean checkout built into an empty build folder (run
+`rel_build`, commit 41b7a7a, with the Makefile of de6e0ef) gives SIGNOFF
+PASS on both partitions, in whole runs and with the release bars
+(`so_slice_10`, `so_elig_16`, `rel_slice_1`, `rel_elig_1`). The slice's
+detailed placement did not repeat the earlier build (one flip-flop
+mirrored the other way), so the slice and the top above it are new
+layouts, and their hand-off views were committed again. That top misses
+hold by 12.1 ps on one endpoint, `scan_in[92]` to `u_output3.fill[0]`
+(`so_top_11`, stopped after its slack check), which the ECO stage did not
+see because it chose its budget reference before reading the wires. The
+ECO stage is fixed (commits 48f84aa and 689f8f4); its repair inserts one
+hold buffer, and its route then routes the whole top again, which had not
+ended when these figures were written. The earlier top sign-off
+(`so_top_10`, fifth pass) rests on the earlier slice layout, which the
+build no longer makes. Details are in the run record "Release build: a
+clean checkout to sign-off".
 
 ## Targets and results
 
 The RTL was frozen at commit 2a15b34, with one later change, the
 eligibility partition's table write guard of commit a495201 (design review
-item P2). The partitions' figures come from their fourth layout (flow of
-commit 78fa091, runs `route_7`, `so_slice_8`, `so_elig_15`, own checks
-`own_4`). The top's figures come from its fifth pass (flow of commit
-b472cc4, runs `top_grt_11`, `top_route_9`, `top_eco_10`, sign-off runs
-`so_top_9` and `so_top_10`), and the flat timing and the clock report from
-the project's own checks on all three routed levels (`flat_10`, clock
-report of run 2ae1d5e, `own_5`). Records are in `runs/`, sign-off figures in
-`runs/signoff.csv`. Timing is at the slow corner with the 5% derates (10% on
-the typical-only SRAM views) and 35 ps of setup uncertainty, unless marked
-fast. Figures that pass through an SRAM or partition view are estimates.
+item P2). Figures come from the release build `rel_build`: its sign-off
+runs, the top's own final timing before its ECO, and the project's own
+checks on all three routed levels (`own_6` with flat timing `flat_11` and
+the clock report of run 689f8f4), except where a row names the fifth pass
+(`so_top_10`), whose top was built on the earlier slice layout. Records
+are in `runs/`, sign-off figures in `runs/signoff.csv`. Timing is at the
+slow corner with the 5% derates (10% on the typical-only SRAM views) and
+35 ps of setup uncertainty, unless marked fast. Figures that pass through
+an SRAM or partition view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | slice +12.3 ps; eligibility +5.2 ps; top +10.2 ps | so_slice_8, so_elig_15, so_top_10 |
-| Hold at SS and FF | slack of at least 0 | slice +1.0 ps (fast); eligibility +8.5 ps (fast); top +2.3 ps (fast) | so_slice_8, so_elig_15, so_top_10 |
-| Flat timing, all levels | slack of at least 0 in func and shift, slow and fast | func slow setup +5.2 ps, hold +18.7 ps; func fast hold +2.3 ps; shift slow and fast met (hold +18.7, +2.3 ps); two slice outputs outside their hold budget at the slow corner (open) | flat_10 |
-| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | slice 219.5 to 253.6 ps, mean 237.4; eligibility 222.5 to 245.2 ps, mean 230.9 (placement parasitics); skew at sign-off 52.4 ps (slice, over) and 26.7 ps | route_7, so_slice_7, so_elig_14 |
-| Partition pins from the top | 245 ps, within 10 ps | 241.3 to 250.2 ps, 8.9 ps apart | clock report of 2ae1d5e |
-| Insertion from `clk` | at most 595 ps | 509.6 ps, 535.1 ps with derates | clock report of 2ae1d5e |
-| Flat skew | at most 100 ps without derates | 81.6 ps, 128.4 ps with derates (fast 55.8 and 84.7 ps) | clock report of 2ae1d5e |
-| Clock slew at sinks | at most 60 ps (sign-off, typical corner) | slice 39.4 ps, top 35.6 ps | so_slice_8, so_top_10 |
-| Hold buffers | at most 10% of cell area | slice 3.93%, eligibility 1.66%, top 5.02% | clock report of 2ae1d5e |
-| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.8%, top 0.4% | own_5 |
-| Utilization (routed) | at most 54% slice, 52% eligibility | slice 53.7%, eligibility 51.3% | own_5 |
-| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,894, 14,726 and 88,250 um2 | so_slice_8, so_elig_15, so_top_10 |
-| Top channels and outline | at most 12 um, 2:1 | widest 12.000 um (u_elig to the west edge), 11.904 um between partitions, 2.000 | own_5 |
-| Routing | M1-M6 partitions, M1-M7 top | 0 router markers on every level; drc and lvs pass on every level | so_slice_8, so_elig_15, top_route_9, so_top_10 |
-| Static IR drop | 1% partition, 2% top | slice 0.64%, eligibility 0.59%; top 1.58% VDD and 1.91% VSS | so_slice_8, so_elig_15, so_top_10 |
-| Scan chains | at most 400 flops | 93 chains on the block (slice 20, eligibility 6), longest 380; all 34,367 flops on a chain, each chain shifted on the routed netlists | own_5 |
-| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_8, so_elig_15, so_top_10 |
-| Release latency | at most 6 cycles | 6 | so_slice_8, so_elig_15, so_top_10 |
-| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_7, so_elig_14, bench_wrap_busy |
+| Setup at 900 MHz | slack of at least 0 | slice +20.8 ps; eligibility +5.2 ps; top +11.8 ps (own final timing), flat +5.2 ps | so_slice_10, so_elig_16, rel_build, flat_11 |
+| Hold at SS and FF | slack of at least 0 | slice +4.6 ps (fast); eligibility +8.5 ps (fast); top -12.1 ps SS, -7.6 ps FF on one endpoint (missed) | so_slice_10, so_elig_16, so_top_11 |
+| Flat timing, all levels | slack of at least 0 in func and shift, slow and fast | setup met; hold -12.1 ps (slow) and -7.6 ps (fast) on the top's miss; budgets: three partition pins early (below), u_slice3 `rel_length[2]` holds 24.4 ps outside (slow), u_slice0 `rel_handle[2]` 20.7 ps (fast), against 20 ps (missed) | flat_11 |
+| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | register means from `clk` 455.5 to 465.4 ps (eligibility 457.1); skew at sign-off 53.6 ps (slice, over) and 26.7 ps | clock report of 689f8f4, so_slice_10, so_elig_16 |
+| Partition pins from the top | 245 ps, within 10 ps | 233.5 to 243.7 ps, 10.2 ps apart (missed) | clock report of 689f8f4 |
+| Insertion from `clk` | at most 595 ps | 502.7 ps, 527.8 ps with derates | clock report of 689f8f4 |
+| Flat skew | at most 100 ps without derates | 82.4 ps, 128.5 ps with derates (fast 57.9 and 86.2 ps) | clock report of 689f8f4 |
+| Clock slew at sinks | at most 60 ps (sign-off, typical corner) | slice 43.1 ps; top 35.6 ps on the fifth pass, not run on this top | so_slice_10, so_top_10 |
+| Hold buffers | at most 10% of cell area | slice 3.95%, eligibility 1.66%, top 4.89% | clock report of 689f8f4 |
+| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.8%, top 0.5% | own_6 |
+| Utilization (routed) | at most 54% slice, 52% eligibility | slice 53.7%, eligibility 51.3% | own_6 |
+| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,894, 14,726 and 88,250 um2 | so_slice_10, so_elig_16, own_6 |
+| Top channels and outline | at most 12 um, 2:1 | widest 12.000 um (u_elig to the west edge), 11.904 um between partitions, 2.000 | own_6 |
+| Routing | M1-M6 partitions, M1-M7 top | 0 router markers on every level; drc and lvs pass on both partitions; top drc and lvs not run on this top (passed on the fifth pass) | so_slice_10, so_elig_16, top_route_10, so_top_10 |
+| Static IR drop | 1% partition, 2% top | slice 0.64%, eligibility 0.59%; top 1.58% VDD and 1.91% VSS on the fifth pass, not run on this top | so_slice_10, so_elig_16, so_top_10 |
+| Scan chains | at most 400 flops | 93 chains on the block (slice 20, eligibility 6), longest 380; all 34,367 flops on a chain, each chain shifted on the routed netlists | own_6 |
+| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_10, so_elig_16 |
+| Release latency | at most 6 cycles | 6 | so_slice_10, so_elig_16 |
+| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_10, so_elig_16, so_top_10 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
 ## Closed and open
@@ -77,31 +79,43 @@ model and its vectors; the full RTL, frozen, with one later change for a
 failing test (design review item P2); the testbench with twelve runs, run
 in CI, among them a directed admission case at a full port and a busy
 link through two forced maintenance slots; constraints by level and mode
-with the clock budgets as delivered (design review item P3); synthesis to
-GDS of every level, with an equivalence gate before every detailed route
-and an ECO stage after it; SIGNOFF PASS on both partitions and on the top with SIGNOFF PASS (so_top_10), and the
-project's scan, clock, target and four-state checks on the routed block; the hand-off views of all three
-levels and the clock report, committed under `handoff/` and shown equal
-to a fresh build by the sign-off command's rebuilt check; CI (.ci/run with
-HOME unset) on a clean clone of commit 98039bd; later commits change only the README and the run record.
+with the clock budgets (design review item P3); synthesis to GDS of every
+level from a clean checkout, with an equivalence gate before every
+detailed route and an ECO stage after it; SIGNOFF PASS on both partitions
+of the release build, whole and with the release bars; the project's scan,
+target and four-state checks on the release build's routed block; the
+hand-off views of all three levels from the release build, committed
+under `handoff/` and shown equal to that build by the sign-off command's
+rebuilt check (both partitions, and the top in `so_top_11`); CI (.ci/run
+with HOME unset) on a clean clone of the last commit.
 
 Open:
 
-- Release 1.0: `make signoff` from a clean checkout with an empty build
-  folder and `signoff run --release` on each level have not been run.
-- The partitions' whole runs (`so_slice_8`, `so_elig_15`) came before the
-  bench run `wrap` was lengthened (commit e75c51c), so only the top's runs
-  judged the longer run; the release run repeats them.
-- Flat timing budgets: u_slice1's `rel_length[12]` and u_slice3's
-  `rel_length[4]` hold 20.7 ps and 26.1 ps outside at the slow corner,
-  against the 20 ps that the slices were built to hold. Real hold on those
-  paths is met (40.8 ps on the second), but the top's skid registers are
-  clocked 21 ps after the slices' register mean, which only the top's leaf
-  balance at the tree stage can move.
-- Slice skew at sign-off 52.4 ps against the 40 ps spread inside a
-  partition (34.1 ps at placement); closing it needs a new slice layout,
-  and the top after it.
-- The top's VSS drop of 1.91% leaves 0.09 points to the 2% limit.
+- Release 1.0 and the top's sign-off: the top of the release build misses
+  hold by 12.1 ps on one endpoint. The fixed ECO stage repairs it with one
+  buffer, and then routes the whole top again; the top's whole and
+  release runs follow on its result. The top's hand-off views are those
+  of the layout before the ECO.
+- The ECO stage cannot keep a routed top's wires: its detailed route
+  assigns and routes every net again, so a repair after the route costs
+  about a full route.
+- The build does not repeat exactly: the slice's detailed placement
+  (`optimize_mirroring`) gave one flip-flop another orientation on the
+  same input, and every later stage of the slice and the top moved with it.
+  Six repeats of that step alone on one input gave equal results, so the
+  trigger is unknown.
+- The top's tree hits the partition pins by estimates, and on this build
+  the routed pins came 1 to 12 ps early of 245 ps (233.5 to 243.7 ps);
+  the fifth pass had 241.3 to 250.2 ps. Flat budgets: u_slice3
+  `rel_length[2]` and u_slice0 `rel_handle[2]` hold 24.4 and 20.7 ps
+  outside against 20 ps. On the fifth pass the top's skid registers
+  ended on leaves 10 to 13 ps after the tree stage's target, which the
+  tree stage's leaf balance would have to move.
+- Slice skew at sign-off 53.6 ps against the 40 ps spread inside a
+  partition; closing it needs a new slice layout, and the top after it.
+- Sign-off read the top's hold miss 3.4 ps worse than the flow's own final
+  timing (-12.1 against -8.7 ps); the ECO's 4 ps hold margin leaves about
+  0.6 ps of that.
 - Two mutants of the draw with seed 2 (a stage clock gate enabled in every
   cycle, PARAM reads in idle slots) change no output, so no bench at the
   ports catches them; they are within the bars (run record "Bench:
@@ -151,7 +165,11 @@ Detailed routing of a level starts only after the sign-off command's equiv
 check has passed on its global-routed netlist (`equiv-slice`,
 `equiv-elig`, `equiv-top`). The top reads the partitions' views, so it is
 made after them. `make signoff` builds every level from a clean checkout to
-GDS and its views, runs the sign-off command whole on each, and then the
-project's own checks (`make own-checks`: scan shift simulation, flat timing
-and the clock report across the levels, targets, and the four-state reset
-check, which `make xprop` also runs alone).
+GDS and its views, runs the sign-off command whole on each (the partitions'
+runs beside the top's build, `PARTITION_SIGNOFF_JOBS` jobs each, the top's
+with `SIGNOFF_JOBS`), and then the project's own checks (`make own-checks`:
+scan shift simulation, flat timing and the clock report across the levels,
+targets, and the four-state reset check, which `make xprop` also runs
+alone). After it, `make release` runs the sign-off command with the
+release bars on each level. A clean build took 3 hours 42 minutes at 15
+cores; a whole run takes 25 to 80 minutes, by level and jobs.
