@@ -376,9 +376,9 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-top sign-off                     hold -12.1 ps (slow) on ``scan_in[92]`` to       so_top_11
-                                 ``u_output3.fill[0]``; the ECO's repair and
-                                 the top's whole and release runs follow
+top sign-off                     hold -12.1 ps (slow) on ``scan_in[92]`` to       so_top_11,
+                                 ``u_output3.fill[0]``; the ECO's one buffer      top_eco_13
+                                 did not route (504 spacing violations)
 partition clock pins             233.5 to 243.7 ps against 245 ± 10 ps            clock report
                                                                                   of 689f8f4
 partition output budgets         u_slice3 ``rel_length[2]`` holds 24.4 ps         flat_11

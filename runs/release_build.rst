@@ -112,13 +112,31 @@ There was no slew or capacitance violation to repair, so commit 689f8f4
 runs ``repair_design`` only where one is counted. The ECO then inserted
 one hold buffer and changed two nets (top_eco_13). Its detailed route,
 though, did not keep the routed wires: it assigned tracks for the whole
-top again (52,047 vertical wires) and routes it from the start, about as
-long as the first route. This is the ECO's repair path on a real miss,
+top again (52,047 vertical wires) and routed every net, in iterations of
+about 20 minutes as the first route's. This is the ECO's repair path on a real miss,
 which had not run before.
 
-The ECO's route (top_eco_13) had not ended when this record was written:
-its iteration 0 left 504 violations, where the first route's left
-5,247.
+The ECO's route (top_eco_13) was stopped after its iteration 1. Its
+iteration 0 left 504 violations, where the first route's left 5,247, but
+iteration 1 ran 22 minutes and ended with the same 504, all metal spacing
+on M1 (171) and M2 (333):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 504.
+   Viol/Layer          M1     M2
+   Metal Spacing      171    333
+
+A route that repairs nothing in a whole iteration does not converge, and
+at the script's 24 iterations it would take hours. Two probes then
+repeated the ECO's route on the routed top with no repair at all (run
+eco_probe, 7 threads each): one with the filler cells taken out and
+placed again as the ECO does, one with the fillers left in place. Both
+ended iteration 0 with the same 504 violations (171 on M1, 333 on M2),
+and their counts matched the ECO's at every step. Neither the hold
+buffer nor the fillers cause them: a detailed route started again on the
+reloaded routed top does. Why the router leaves these 504 and the first
+route left none is not known.
 
 5 Own checks
 ============
@@ -161,8 +179,10 @@ than the budget's 10 ps.
 ======
 
 * Release 1.0. The top of this build misses hold by 12.1 ps on one
-  endpoint at sign-off; the fix waits for the ECO's route and a new top
-  run, then both top runs with the release bars.
+  endpoint at sign-off. The ECO's one hold buffer could not be routed
+  (504 spacing violations that its route did not reduce), so the top
+  needs either an ECO route that converges or a new top run, then both
+  top runs with the release bars.
 * The ECO's route reroutes the whole top. An ECO that keeps the routed
   wires needs a router mode that the installed OpenROAD does not offer
   for a routed database; until then a repair after the route costs a

@@ -145,4 +145,5 @@ top_eco_11,ats_top,5_4_eco nothing to repair (reference without wires),0.0023,,0
 so_top_11,ats_top,signoff stopped after slack (hold scan_in[92]),,,-0.0121,,,,,release_build.rst
 rel_top_1,ats_top,signoff --release stopped after slack,,,-0.0121,,,,,release_build.rst
 top_eco_12,ats_top,5_4_eco stopped (RSZ-0074 in repair_design),0.0118,,-0.0087,,,,,release_build.rst
-top_eco_13,ats_top,5_4_eco 1 hold buffer then full detailed route,0.0118,,-0.0087,,,,,release_build.rst
+top_eco_13,ats_top,5_4_eco 1 hold buffer; route stopped at 504 M1/M2 spacing after iteration 1,0.0118,,-0.0087,,,,,release_build.rst
+eco_probe,ats_top,detailed route of the routed top again with no repair (fillers replaced or not): 504 M1/M2 spacing after iteration 0,,,,,504,,,release_build.rst

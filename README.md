@@ -27,9 +27,9 @@ layouts, and their hand-off views were committed again. That top misses
 hold by 12.1 ps on one endpoint, `scan_in[92]` to `u_output3.fill[0]`
 (`so_top_11`, stopped after its slack check), which the ECO stage did not
 see because it chose its budget reference before reading the wires. The
-ECO stage is fixed (commits 48f84aa and 689f8f4); its repair inserts one
-hold buffer, and its route then routes the whole top again, which had not
-ended when these figures were written. The earlier top sign-off
+ECO stage is fixed (commits 48f84aa and 689f8f4) and now inserts the one
+hold buffer, but its route then routes the whole top again and stopped
+converging at 504 M1 and M2 spacing violations (`top_eco_13`, stopped). The earlier top sign-off
 (`so_top_10`, fifth pass) rests on the earlier slice layout, which the
 build no longer makes. Details are in the run record "Release build: a
 clean checkout to sign-off".
@@ -93,12 +93,15 @@ Open:
 
 - Release 1.0 and the top's sign-off: the top of the release build misses
   hold by 12.1 ps on one endpoint. The fixed ECO stage repairs it with one
-  buffer, and then routes the whole top again; the top's whole and
-  release runs follow on its result. The top's hand-off views are those
-  of the layout before the ECO.
+  buffer, but its route does not converge (below); the top's whole and
+  release runs wait on a routed repair or a new top run. The top's
+  hand-off views are those of the layout before the ECO.
 - The ECO stage cannot keep a routed top's wires: its detailed route
-  assigns and routes every net again, so a repair after the route costs
-  about a full route.
+  assigns and routes every net again, and on the release build it held
+  504 M1 and M2 spacing violations through a whole iteration. Two probes
+  that rerouted the routed top with no repair, with and without the
+  fillers placed again, ended with the same 504, so the rerouting of a
+  reloaded routed top causes them; why is not known.
 - The build does not repeat exactly: the slice's detailed placement
   (`optimize_mirroring`) gave one flip-flop another orientation on the
   same input, and every later stage of the slice and the top moved with it.
