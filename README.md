@@ -28,8 +28,9 @@ hold by 12.1 ps on one endpoint, `scan_in[92]` to `u_output3.fill[0]`
 (`so_top_11`, stopped after its slack check), which the ECO stage did not
 see because it chose its budget reference before reading the wires. The
 ECO stage is fixed (commits 48f84aa and 689f8f4) and now inserts the one
-hold buffer, but its route then routes the whole top again and stopped
-converging at 504 M1 and M2 spacing violations (`top_eco_13`, stopped). The earlier top sign-off
+hold buffer, but its route then routes the whole top again and did not
+converge: 504 M1 and M2 spacing violations stayed through a whole
+iteration (`top_eco_13`, stopped). The earlier top sign-off
 (`so_top_10`, fifth pass) rests on the earlier slice layout, which the
 build no longer makes. Details are in the run record "Release build: a
 clean checkout to sign-off".
