@@ -11,10 +11,10 @@ units. The design holds about 119,000 cells and 45 SRAM macros.
 
 ![Routed top level](doc/images/ats_top_routed.png)
 
-The picture shows the routed top of the fifth top pass (runs `top_route_9`
-and `top_eco_10`, `make readme-image`): the eligibility partition at the
-west, the four slices around the spine, and the top's cells in the west
-and east regions, the spine and the channels.
+The picture shows the routed top of the release build before its ECO (run
+`top_route_10`, reduced as `make readme-image` does): the eligibility
+partition at the west, the four slices around the spine, and the top's
+cells in the west and east regions, the spine and the channels.
 
 **Status: release 1.0 not declared; the partitions are signed off, the top
 is not.** A clean checkout built into an empty build folder (run
@@ -32,8 +32,9 @@ hold buffer, but its route then routes the whole top again and did not
 converge: 504 M1 and M2 spacing violations stayed through a whole
 iteration (`top_eco_13`, stopped). The earlier top sign-off
 (`so_top_10`, fifth pass) rests on the earlier slice layout, which the
-build no longer makes. Details are in the run record "Release build: a
-clean checkout to sign-off".
+build no longer makes. The top's hold miss stands as a row in
+`signoff/pending`. Details are in the run record "Release build: a clean
+checkout to sign-off".
 
 ## Targets and results
 
