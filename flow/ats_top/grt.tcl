@@ -42,23 +42,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
-# Hold from the other input ports is repaired 30 ps tighter than the SDC
-# asks (a minimum input delay of -30 ps instead of 0), for this stage only.
-# On the release build (clean checkout of 41b7a7a), the same endpoints
+# Hold from the scan inputs is repaired 30 ps tighter than the SDC asks
+# (a minimum input delay of -30 ps instead of 0), for this stage only.
+# On the release build (clean checkout of 41b7a7a), the hold endpoints
 # read on the global routes of this stage and on the extracted wires of
-# the routed top (top_route_10) lost, from the first to the second:
-#   paths from input ports:  up to 35.7 ps at slow (39 endpoints, median
-#                            9.8) and 27.5 ps at fast (151, median -13.5)
-#   paths between registers: at most 7.8 ps at slow and 19.9 ps at fast
+# the routed top (top_route_10) lost, from the first to the second, at
+# most (slow / fast, in ps):
+#   from scan_in[*]                     35.7 / 27.5
+#   from rel*_ready                     22.5 / 15.3
+#   from tod[*] and rst_n               12.5 /  7.1
+#   from ing_data[*] and ing_valid      none under 60 ps / gained 12.8
+#   between registers                    7.8 / 19.9
 # The worst was scan_in[92] to u_output3.fill[0] SI, +27.0 ps here and
-# -8.7 ps routed (-12.1 ps at sign-off), for two reasons that reach only
+# -8.7 ps routed (-12.1 ps at sign-off), for two reasons that reach
 # paths from ports: the register nearest the mean clock arrival, which
 # the port budgets count from, arrives 19.9 ps earlier on the routed
-# wires, and the long net of the input buffer is estimated at 17.4 fF
+# wires, and the long net of its input buffer is estimated at 17.4 fF
 # against 10.6 fF extracted, which made the data 24.6 ps slower here.
-# With the 16 ps margin below, such a path is repaired to 46 ps here.
-set data_inputs [get_ports -quiet {ing_valid ing_data[*] rel*_ready tod[*] rst_n scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -min -30 $data_inputs
+# Every other port kept at least 7.7 ps routed. With the 16 ps margin
+# below, a scan input's path is repaired to 46 ps here. A first trial
+# with the same 30 ps on every input port ended its hold repair with
+# RSZ-0064 (unable to repair within the margin) after 10 buffers, where
+# the release build had put in 495, and left fast hold at -9.2 ps and
+# slow setup at +2.5 ps on this stage's figures; it was stopped there.
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports {scan_in[*]}]
 proc route_slack {label} {
   foreach corner {slow fast} {
     puts [format "route: %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
