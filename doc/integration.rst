@@ -131,14 +131,12 @@ measured so far are listed below.
 ==============================  =====  ========================  ========  ============
 Level                           Limit  Static drop               Power     Run
 ==============================  =====  ========================  ========  ============
-ats_slice                       1%     0.64%                     48.8 mW   so_slice_10
-ats_elig                        1%     0.59%                     80.9 mW   so_elig_16
-ats_top, fifth pass             2%     1.58% VDD, 1.91% VSS      276.9 mW  so_top_10
+ats_slice                       1%     0.64%                     48.8 mW   so_slice_11
+ats_elig                        1%     0.59%                     80.9 mW   so_elig_17
+ats_top                         2%     1.58% VDD, 1.91% VSS      279.3 mW  so_top_13
 ==============================  =====  ========================  ========  ============
 
-The partitions' figures are those of the release build. The top of the
-release build has not had its drop analysed; the fifth pass's top stood
-on the same grid.
+All three figures are those of the release build.
 
 The top's power figure came out at 196.2, 83.4 and 276.9 mW in three runs on
 one database, and the cause is not known (run record "Partition rebuild:
@@ -153,20 +151,22 @@ through a common trunk to the five partitions' clock pins, each at the middle
 of its spine edge, and to the top's own registers. There is no other clock,
 and nothing in the block is asynchronous. The latencies at the slow corner
 are listed below against the budgets of the Kalij-ATS specification,
-section 6. The second layout's figures rest on global-route parasitics and
-are estimates.
+section 6, for the layout that is handed off (clock report of run a605381,
+on the release build's routed levels).
 
-=================================  ===================  ================================  ===============================
-Segment                            Budget               First layout                      Second layout
-=================================  ===================  ================================  ===============================
-``clk`` to the top's registers     440 ps within 20 ps  502.2 to 579.0 ps, mean 537.5 ps  tree target 482.0 ps
-                                                        (top_final_1, late arrivals)      (top_final_3)
-``clk`` to partition clock pins    220 ps within 10 ps  281.5 to 304.1 ps (own_1)         241.0 to 248.3 ps (top_final_3)
-``clk`` to any sink                at most 595 ps       562.9 ps, 591.1 ps with derates   not measured
-                                                        (own_1)
-flat skew                          at most 100 ps       114.0 ps, 164.5 ps with derates   not measured
-                                                        (own_1)
-=================================  ===================  ================================  ===============================
+=================================  ===================  ==============================================
+Segment                            Budget               Delivered
+=================================  ===================  ==============================================
+``clk`` edge to partition pins     245 ps within 10 ps  233.3 to 243.7 ps (three pins up to 1.7 ps
+                                                        early of the window)
+``clk`` port to the top's sinks    477 ps within 20 ps  424.1 to 488.0 ps, mean 461.5 ps (the
+                                                        earliest 32.9 ps early of the window)
+partition registers from ``clk``   452 to 502 ps, by    420.0 to 502.6 ps, means 455.2 to 465.3 ps
+                                   the two segments
+``clk`` to any sink                at most 595 ps       502.6 ps, 527.7 ps with derates
+flat skew                          at most 100 ps       82.6 ps, 128.7 ps with derates (fast 58.0 ps
+                                                        and 86.3 ps)
+=================================  ===================  ==============================================
 
 The port budgets of section 4 count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin. The chip clock tree must therefore reach
@@ -359,13 +359,15 @@ File                                        Content                             
 ==========================================  ==================================================  =========
 
 The committed views of all three levels come from the release build
-(run record "Release build: a clean checkout to sign-off"): the
-partitions' from their routed layouts (SIGNOFF PASS in ``so_slice_10`` and
-``so_elig_16``, and with the release bars), the top's from its layout
-before the ECO, which misses hold on one endpoint at sign-off
-(``so_top_11``). The clock report is that of the same layouts (run
-689f8f4). Every timing figure that passes through an SRAM rests on the
-kit's typical-only SRAM views and is an estimate.
+(run records "Release build: a clean checkout to sign-off" and "Top: scan
+input hold, repaired before the route"): the partitions' from their
+routed layouts, the top's from its layout routed again with the scan
+input hold repair. All three give SIGNOFF PASS, whole and with the
+release bars (``so_slice_11``, ``so_elig_17``, ``so_top_13``;
+``rel_slice_2``, ``rel_elig_2``, ``rel_top_3``), whose rebuilt checks show
+the committed views equal to that build. The clock report is that of the
+same layouts (run a605381). Every timing figure that passes through an
+SRAM rests on the kit's typical-only SRAM views and is an estimate.
 
 9 Open items
 ============
@@ -376,15 +378,10 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-top sign-off                     hold -12.1 ps (slow) on ``scan_in[92]`` to       so_top_11,
-                                 ``u_output3.fill[0]``; the ECO's one buffer      top_eco_13
-                                 did not route (504 spacing violations)
-partition clock pins             233.5 to 243.7 ps against 245 ± 10 ps            clock report
-                                                                                  of 689f8f4
-partition output budgets         u_slice3 ``rel_length[2]`` holds 24.4 ps         flat_11
-                                 outside (slow), u_slice0 ``rel_handle[2]``
-                                 20.7 ps (fast), against 20 ps
-slice skew                       53.6 ps against 40 ps inside a partition         so_slice_10
-top IR, clock slew, drc, lvs     not run on the release build's top; 1.91% VSS    so_top_10
-                                 on the fifth pass
+partition clock pins             233.3 to 243.7 ps against 245 ± 10 ps            clock report
+                                                                                  of a605381
+partition output budgets         u_slice3 ``rel_length[2]`` holds 24.0 ps         flat_12
+                                 outside (slow), u_slice0 ``rel_length[2]``
+                                 20.0 ps (fast, just over), against 20 ps
+slice skew                       53.6 ps against 40 ps inside a partition         so_slice_11
 ===============================  ===============================================  ==============

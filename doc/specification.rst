@@ -493,24 +493,24 @@ tool otherwise clocks them well before the flops. Clock wires are estimated
 with M5 resistance.
 
 The routed block of the release build delivers the figures below (clock
-report of run 689f8f4, flat timing of every level's routed netlist and
-extracted parasitics, slow corner unless marked fast). Its partition pins
-miss the 245 ps budget by up to 11.5 ps; the fifth top pass, on the
+report of run a605381, on the top routed again in top_route_11 over the
+release build's tree; slow corner unless marked fast). Its partition pins
+miss the 245 ps budget by up to 11.7 ps; the fifth top pass, on the
 earlier slice layout, delivered 241.3 to 250.2 ps (clock report of run
 2ae1d5e).
 
 =================================  ==========================================
 Segment                            Delivered
 =================================  ==========================================
-``clk`` edge to partition pins     233.5 to 243.7 ps, 10.2 ps apart
-``clk`` port to any sink           502.7 ps, 527.8 ps with derates
-flat skew                          82.4 ps (128.5 ps derated), fast 57.9 ps
-                                   (86.2 ps derated)
-top registers                      422.0 to 488.0 ps, mean 459.6 ps
-partition registers                420.3 to 502.7 ps, means 455.5 to 465.4 ps
+``clk`` edge to partition pins     233.3 to 243.7 ps, 10.4 ps apart
+``clk`` port to any sink           502.6 ps, 527.7 ps with derates
+flat skew                          82.6 ps (128.7 ps derated), fast 58.0 ps
+                                   (86.3 ps derated)
+top registers                      424.1 to 488.0 ps, mean 461.5 ps
+partition registers                420.0 to 502.6 ps, means 455.2 to 465.3 ps
 =================================  ==========================================
 
-Inside the slice the sign-off spread is 53.6 ps (run so_slice_10), above
+Inside the slice the sign-off spread is 53.6 ps (run so_slice_11), above
 the 40 ps of the table.
 
 The slice's SRAM path sets the period. Read data passes the bypass select,

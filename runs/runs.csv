@@ -147,3 +147,21 @@ rel_top_1,ats_top,signoff --release stopped after slack,,,-0.0121,,,,,release_bu
 top_eco_12,ats_top,5_4_eco stopped (RSZ-0074 in repair_design),0.0118,,-0.0087,,,,,release_build.rst
 top_eco_13,ats_top,5_4_eco 1 hold buffer; route stopped at 504 M1/M2 spacing after iteration 1,0.0118,,-0.0087,,,,,release_build.rst
 eco_probe,ats_top,detailed route of the routed top again with no repair (fillers replaced or not): 504 M1/M2 spacing after iteration 0,,,,,504,,,release_build.rst
+hold_probe,ats_top,hold endpoints of the release build at global route against routed: scan_in[92] +27.0 to -8.7 ps (slow),,,-0.0087,,,,,top_scan_hold.rst
+so_slice_11,ats_slice,signoff,0.0208,,0.0046,0,0,5219.0,,top_scan_hold.rst
+so_elig_17,ats_elig,signoff,0.0052,,0.0085,0,0,2065.8,,top_scan_hold.rst
+top_grt_12,ats_top,5_2_repair with -30 ps on every input port: RSZ-0064 after 10 hold buffers; stopped,0.0025,,-0.0092,,,,,top_scan_hold.rst
+top_grt_13,ats_top,5_2_repair with -30 ps on scan_in: 520 hold buffers,0.0154,,0.0160,,,,,top_scan_hold.rst
+top_route_11,ats_top,5_3_route 93 min,,,,0,0,,,top_scan_hold.rst
+top_eco_14,ats_top,5_4_eco nothing to repair,0.0150,,0.0090,,,,,top_scan_hold.rst
+top_final_11,ats_top,6_final own timing,0.0150,,0.0090,,,,,top_scan_hold.rst
+clock_a605381,ats_top,own clock report,,,,,,,,top_scan_hold.rst
+so_top_12,ats_top,signoff stopped (slack failed on the stale pending row only),,,,,,,,top_scan_hold.rst
+rel_top_2,ats_top,signoff --release stopped (slack failed on the stale pending row only),,,,,,,,top_scan_hold.rst
+eco_diag,ats_top,detailed route again of top_route_10 with no repair: 504 after iterations 0 and 1, all on clock nets,,,,,504,,,top_scan_hold.rst
+own_7,all,own checks,,,,,,,,top_scan_hold.rst
+flat_12,all,own flat timing,0.0052,,0.0049,,,,,top_scan_hold.rst
+so_top_13,ats_top,signoff,0.0141,,0.0083,0,0,1860.4,,top_scan_hold.rst
+rel_top_3,ats_top,signoff --release,0.0141,,0.0083,0,0,1860.4,,top_scan_hold.rst
+rel_slice_2,ats_slice,signoff --release,0.0208,,0.0046,0,0,5219.0,,top_scan_hold.rst
+rel_elig_2,ats_elig,signoff --release,0.0052,,0.0085,0,0,2065.8,,top_scan_hold.rst

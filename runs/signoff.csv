@@ -6,18 +6,18 @@ ats_elig,bench_link_busy_to_ns,4159.6
 ats_elig,bench_release_latency_cycles,6
 ats_elig,bench_slice_extracts_per_kcycle,500
 ats_elig,bench_slice_inserts_per_kcycle,500
-ats_elig,cell_area_um2,2064.11
-ats_elig,core_area_um2,14392.9
-ats_elig,die_area_um2,14685.4
+ats_elig,cell_area_um2,2065.75
+ats_elig,core_area_um2,14432.5
+ats_elig,die_area_um2,14725.6
 ats_elig,excepted_endpoints,0
 ats_elig,exceptions,1
-ats_elig,hold_slack_ns,0.007718
+ats_elig,hold_slack_ns,0.008466
 ats_elig,period_ns,1.111
-ats_elig,power_mw,80.8321
-ats_elig,setup_slack_ns,0.000179
+ats_elig,power_mw,80.8881
+ats_elig,setup_slack_ns,0.005221
 ats_elig,synth_cells,14521
 ats_elig,timed_endpoints,8292
-ats_elig,wire_length_um,126716
+ats_elig,wire_length_um,127828
 ats_slice,bench_cycles,7109
 ats_slice,bench_desc_per_kcycle,1000
 ats_slice,bench_link_busy_from_ns,897.7
@@ -25,18 +25,18 @@ ats_slice,bench_link_busy_to_ns,4159.6
 ats_slice,bench_release_latency_cycles,6
 ats_slice,bench_slice_extracts_per_kcycle,500
 ats_slice,bench_slice_inserts_per_kcycle,500
-ats_slice,cell_area_um2,5218.11
+ats_slice,cell_area_um2,5218.98
 ats_slice,core_area_um2,14626.4
 ats_slice,die_area_um2,14894.5
 ats_slice,excepted_endpoints,0
 ats_slice,exceptions,1
-ats_slice,hold_slack_ns,0.003906
+ats_slice,hold_slack_ns,0.004628
 ats_slice,period_ns,1.111
-ats_slice,power_mw,48.3631
-ats_slice,setup_slack_ns,0.013316
+ats_slice,power_mw,48.8269
+ats_slice,setup_slack_ns,0.020787
 ats_slice,synth_cells,24868
 ats_slice,timed_endpoints,31896
-ats_slice,wire_length_um,219253
+ats_slice,wire_length_um,221180
 ats_top,bench_cycles,7109
 ats_top,bench_desc_per_kcycle,1000
 ats_top,bench_link_busy_from_ns,897.7
@@ -44,15 +44,15 @@ ats_top,bench_link_busy_to_ns,4159.6
 ats_top,bench_release_latency_cycles,6
 ats_top,bench_slice_extracts_per_kcycle,500
 ats_top,bench_slice_inserts_per_kcycle,500
-ats_top,cell_area_um2,1856.91
+ats_top,cell_area_um2,1860.36
 ats_top,core_area_um2,88250.4
 ats_top,die_area_um2,88250.4
 ats_top,excepted_endpoints,0
 ats_top,exceptions,2
-ats_top,hold_slack_ns,0.002293
+ats_top,hold_slack_ns,0.008298
 ats_top,period_ns,1.111
-ats_top,power_mw,276.941
-ats_top,setup_slack_ns,0.010154
+ats_top,power_mw,279.26
+ats_top,setup_slack_ns,0.014148
 ats_top,synth_cells,7677
-ats_top,timed_endpoints,11650
-ats_top,wire_length_um,181758
+ats_top,timed_endpoints,11678
+ats_top,wire_length_um,182200

@@ -11,66 +11,62 @@ units. The design holds about 119,000 cells and 45 SRAM macros.
 
 ![Routed top level](doc/images/ats_top_routed.png)
 
-The picture shows the routed top of the release build before its ECO (run
-`top_route_10`, reduced as `make readme-image` does): the eligibility
+The picture shows the routed top of the release build (run
+`top_route_11`, reduced as `make readme-image` does): the eligibility
 partition at the west, the four slices around the spine, and the top's
 cells in the west and east regions, the spine and the channels.
 
-**Status: release 1.0 not declared; the partitions are signed off, the top
-is not.** A clean checkout built into an empty build folder (run
-`rel_build`, commit 41b7a7a, with the Makefile of de6e0ef) gives SIGNOFF
-PASS on both partitions, in whole runs and with the release bars
-(`so_slice_10`, `so_elig_16`, `rel_slice_1`, `rel_elig_1`). The slice's
-detailed placement did not repeat the earlier build (one flip-flop
-mirrored the other way), so the slice and the top above it are new
-layouts, and their hand-off views were committed again. That top misses
-hold by 12.1 ps on one endpoint, `scan_in[92]` to `u_output3.fill[0]`
-(`so_top_11`, stopped after its slack check), which the ECO stage did not
-see because it chose its budget reference before reading the wires. The
-ECO stage is fixed (commits 48f84aa and 689f8f4) and now inserts the one
-hold buffer, but its route then routes the whole top again and did not
-converge: 504 M1 and M2 spacing violations stayed through a whole
-iteration (`top_eco_13`, stopped). The earlier top sign-off
-(`so_top_10`, fifth pass) rests on the earlier slice layout, which the
-build no longer makes. The top's hold miss stands as a row in
-`signoff/pending`. Details are in the run record "Release build: a clean
-checkout to sign-off".
+**Status: release 1.0, signed off at commit 20c4c90.** The sign-off command gives
+SIGNOFF PASS on all three levels of the release build, in whole runs and
+with the release bars (`so_slice_11`, `so_elig_17`, `so_top_13`;
+`rel_slice_2`, `rel_elig_2`, `rel_top_3`), and `signoff/pending` is empty.
+The release build is a clean checkout of 41b7a7a built into an empty
+build folder (run `rel_build`); its top was then built again from global
+route on at commit a605381, which repairs hold from the scan inputs with
+more margin, and every other stage stayed current by content (run record
+"Top: scan input hold, repaired before the route"). That is not one
+uninterrupted clean-checkout `make signoff` at the release commit, and the
+slice's detailed placement does not repeat exactly (below), so a new clean
+build may make another slice layout. The project's own flat timing misses
+its partition budgets (below), and the clock report misses the partition
+pins.
 
 ## Targets and results
 
 The RTL was frozen at commit 2a15b34, with one later change, the
 eligibility partition's table write guard of commit a495201 (design review
-item P2). Figures come from the release build `rel_build`: its sign-off
-runs, the top's own final timing before its ECO, and the project's own
-checks on all three routed levels (`own_6` with flat timing `flat_11` and
-the clock report of run 689f8f4), except where a row names the fifth pass
-(`so_top_10`), whose top was built on the earlier slice layout. Records
-are in `runs/`, sign-off figures in `runs/signoff.csv`. Timing is at the
-slow corner with the 5% derates (10% on the typical-only SRAM views) and
-35 ps of setup uncertainty, unless marked fast. Figures that pass through
-an SRAM or partition view are estimates.
+item P2). Figures come from the release build: the whole sign-off runs
+`so_slice_11`, `so_elig_17` and `so_top_13` (release bars `rel_slice_2`,
+`rel_elig_2`, `rel_top_3`, with the same figures), and the project's own
+checks on all three routed levels (`own_7`, with flat timing `flat_12` and
+the clock report of run a605381). Records are in `runs/`, sign-off figures
+in `runs/signoff.csv`. Timing is at the slow corner with the 5% derates
+(10% on the typical-only SRAM views) and 35 ps of setup uncertainty,
+unless marked fast. Figures that pass through an SRAM or partition view
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | slice +20.8 ps; eligibility +5.2 ps; top +11.8 ps (own final timing), flat +5.2 ps | so_slice_10, so_elig_16, rel_build, flat_11 |
-| Hold at SS and FF | slack of at least 0 | slice +4.6 ps (fast); eligibility +8.5 ps (fast); top -12.1 ps SS, -7.6 ps FF on one endpoint (missed) | so_slice_10, so_elig_16, so_top_11 |
-| Flat timing, all levels | slack of at least 0 in func and shift, slow and fast | setup met; hold -12.1 ps (slow) and -7.6 ps (fast) on the top's miss; budgets: three partition pins early (below), u_slice3 `rel_length[2]` holds 24.4 ps outside (slow), u_slice0 `rel_handle[2]` 20.7 ps (fast), against 20 ps (missed) | flat_11 |
-| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | register means from `clk` 455.5 to 465.4 ps (eligibility 457.1); skew at sign-off 53.6 ps (slice, over) and 26.7 ps | clock report of 689f8f4, so_slice_10, so_elig_16 |
-| Partition pins from the top | 245 ps, within 10 ps | 233.5 to 243.7 ps, 10.2 ps apart (missed) | clock report of 689f8f4 |
-| Insertion from `clk` | at most 595 ps | 502.7 ps, 527.8 ps with derates | clock report of 689f8f4 |
-| Flat skew | at most 100 ps without derates | 82.4 ps, 128.5 ps with derates (fast 57.9 and 86.2 ps) | clock report of 689f8f4 |
-| Clock slew at sinks | at most 60 ps (sign-off, typical corner) | slice 43.1 ps; top 35.6 ps on the fifth pass, not run on this top | so_slice_10, so_top_10 |
-| Hold buffers | at most 10% of cell area | slice 3.95%, eligibility 1.66%, top 4.89% | clock report of 689f8f4 |
-| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.8%, top 0.5% | own_6 |
-| Utilization (routed) | at most 54% slice, 52% eligibility | slice 53.7%, eligibility 51.3% | own_6 |
-| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,894, 14,726 and 88,250 um2 | so_slice_10, so_elig_16, own_6 |
-| Top channels and outline | at most 12 um, 2:1 | widest 12.000 um (u_elig to the west edge), 11.904 um between partitions, 2.000 | own_6 |
-| Routing | M1-M6 partitions, M1-M7 top | 0 router markers on every level; drc and lvs pass on both partitions; top drc and lvs not run on this top (passed on the fifth pass) | so_slice_10, so_elig_16, top_route_10, so_top_10 |
-| Static IR drop | 1% partition, 2% top | slice 0.64%, eligibility 0.59%; top 1.58% VDD and 1.91% VSS on the fifth pass, not run on this top | so_slice_10, so_elig_16, so_top_10 |
-| Scan chains | at most 400 flops | 93 chains on the block (slice 20, eligibility 6), longest 380; all 34,367 flops on a chain, each chain shifted on the routed netlists | own_6 |
-| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_10, so_elig_16 |
-| Release latency | at most 6 cycles | 6 | so_slice_10, so_elig_16 |
-| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_10, so_elig_16, so_top_10 |
+| Setup at 900 MHz | slack of at least 0 | slice +20.8 ps; eligibility +5.2 ps; top +14.1 ps; flat +5.2 ps | so_slice_11, so_elig_17, so_top_13, flat_12 |
+| Hold at SS and FF | slack of at least 0 | slice +4.6 ps (fast); eligibility +8.5 ps (fast); top +8.3 ps (fast), +18.7 ps (slow); flat +4.9 ps (fast) | so_slice_11, so_elig_17, so_top_13, flat_12 |
+| Flat timing, all levels | slack of at least 0 in func and shift, slow and fast | slack met in both modes at both corners; budgets: three partition pins early (below), u_slice3 `rel_length[2]` holds 24.0 ps outside (slow), u_slice0 `rel_length[2]` 20.0 ps (fast, just over), against 20 ps (missed) | flat_12 |
+| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | register means from `clk` 455.2 to 465.3 ps (eligibility 456.6); skew at sign-off 53.6 ps (slice, over) and 26.7 ps | clock report of a605381, so_slice_11, so_elig_17 |
+| Partition pins from the top | 245 ps, within 10 ps | 233.3 to 243.7 ps, 10.4 ps apart (missed) | clock report of a605381 |
+| Top registers from `clk` | 477 ps within 20 ps | 424.1 to 488.0 ps, mean 461.5 ps (missed) | clock report of a605381 |
+| Insertion from `clk` | at most 595 ps | 502.6 ps, 527.7 ps with derates | clock report of a605381 |
+| Flat skew | at most 100 ps without derates | 82.6 ps, 128.7 ps with derates (fast 58.0 and 86.3 ps) | clock report of a605381 |
+| Clock slew at sinks | at most 60 ps (sign-off, typical corner) | slice 43.1 ps; top 39.7 ps | so_slice_11, so_top_13 |
+| Hold buffers | at most 10% of cell area | slice 3.95%, eligibility 1.66%, top 4.98% | clock report of a605381 |
+| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.8%, top 0.5% | own_7 |
+| Utilization (routed) | at most 54% slice, 52% eligibility | slice 53.7%, eligibility 51.3% | own_7 |
+| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,894, 14,726 and 88,250 um2 | so_slice_11, so_elig_17, so_top_13 |
+| Top channels and outline | at most 12 um, 2:1 | widest 12.000 um (u_elig to the west edge), 11.904 um between partitions, 2.000 | own_7 |
+| Routing | M1-M6 partitions, M1-M7 top | 0 router markers, drc and lvs pass on every level | so_slice_11, so_elig_17, so_top_13 |
+| Static IR drop | 1% partition, 2% top | slice 0.64%, eligibility 0.59%, top 1.58% VDD and 1.91% VSS | so_slice_11, so_elig_17, so_top_13 |
+| Scan chains | at most 400 flops | 93 chains on the block (slice 20, eligibility 6), longest 380; all 34,367 flops on a chain, each chain shifted on the routed netlists | own_7 |
+| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_11, so_elig_17, so_top_13 |
+| Release latency | at most 6 cycles | 6 | so_slice_11, so_elig_17, so_top_13 |
+| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_11, so_elig_17, so_top_13 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
 ## Closed and open
@@ -83,44 +79,49 @@ in CI, among them a directed admission case at a full port and a busy
 link through two forced maintenance slots; constraints by level and mode
 with the clock budgets (design review item P3); synthesis to GDS of every
 level from a clean checkout, with an equivalence gate before every
-detailed route and an ECO stage after it; SIGNOFF PASS on both partitions
-of the release build, whole and with the release bars; the project's scan,
-target and four-state checks on the release build's routed block; the
-hand-off views of all three levels from the release build, committed
-under `handoff/` and shown equal to that build by the sign-off command's
-rebuilt check (both partitions, and the top in `so_top_11`); CI (.ci/run
-with HOME unset) on a clean clone of the last commit.
+detailed route and an ECO stage after it; SIGNOFF PASS on all three
+levels of the release build, whole and with the release bars, with
+`signoff/pending` empty; flat setup and hold across the hierarchy in func
+and shift at the slow and fast corners; the clock report's insertion,
+skew and hold buffers; the project's scan, target and four-state checks
+on the release build's routed block; the hand-off views of all three
+levels from the release build, committed under `handoff/` and shown equal
+to that build by the sign-off command's rebuilt check; CI (.ci/run with
+HOME unset) on a clean clone of the last commit.
 
 Open:
 
-- Release 1.0 and the top's sign-off: the top of the release build misses
-  hold by 12.1 ps on one endpoint. The fixed ECO stage repairs it with one
-  buffer, but its route does not converge (below); the top's whole and
-  release runs wait on a routed repair or a new top run. The top's
-  hand-off views are those of the layout before the ECO.
-- The ECO stage cannot keep a routed top's wires: its detailed route
-  assigns and routes every net again, and on the release build it held
-  504 M1 and M2 spacing violations through a whole iteration. Two probes
-  that rerouted the routed top with no repair, with and without the
-  fillers placed again, ended with the same 504, so the rerouting of a
-  reloaded routed top causes them; why is not known.
+- Release provenance: the release build began as a clean checkout of
+  41b7a7a in an empty build folder, and its top was built again from
+  global route on at a605381; no single uninterrupted clean-checkout
+  `make signoff` at the release commit has been run (it takes about four
+  hours).
 - The build does not repeat exactly: the slice's detailed placement
   (`optimize_mirroring`) gave one flip-flop another orientation on the
   same input, and every later stage of the slice and the top moved with it.
   Six repeats of that step alone on one input gave equal results, so the
-  trigger is unknown.
-- The top's tree hits the partition pins by estimates, and on this build
-  the routed pins came 1 to 12 ps early of 245 ps (233.5 to 243.7 ps);
-  the fifth pass had 241.3 to 250.2 ps. Flat budgets: u_slice3
-  `rel_length[2]` and u_slice0 `rel_handle[2]` hold 24.4 and 20.7 ps
-  outside against 20 ps. On the fifth pass the top's skid registers
-  ended on leaves 10 to 13 ps after the tree stage's target, which the
-  tree stage's leaf balance would have to move.
+  trigger is unknown. A new clean build may therefore make another slice
+  layout, whose views would then differ from the committed ones.
+- Partition pins: the top's tree places them by estimates, and the routed
+  pins came 233.3 to 243.7 ps (10.4 ps apart) against 245 ± 10 ps, three
+  of them up to 1.7 ps early of the window; the fifth pass had 241.3 to
+  250.2 ps. The top's own registers span 424.1 to 488.0 ps against
+  477 ± 20 ps. Flat budgets: u_slice3 `rel_length[2]` holds 24.0 ps
+  outside (slow) and u_slice0 `rel_length[2]` 20.0 ps (fast, just over)
+  against 20 ps. On the fifth pass the top's skid registers ended on
+  leaves 10 to 13 ps after the tree stage's target, which the tree stage's
+  leaf balance would have to move.
 - Slice skew at sign-off 53.6 ps against the 40 ps spread inside a
   partition; closing it needs a new slice layout, and the top after it.
-- Sign-off read the top's hold miss 3.4 ps worse than the flow's own final
-  timing (-12.1 against -8.7 ps); the ECO's 4 ps hold margin leaves about
-  0.6 ps of that.
+- The ECO stage cannot keep a routed top's wires: its detailed route
+  assigns and routes every net again. On the release build's first top it
+  held 504 M1 and M2 spacing violations through whole iterations, with no
+  repair at all as well. Every one of the 504 involves a clock net (by its
+  name), and the clock nets read there carry the tree's non-default rules;
+  whether those rules cause them is not tested (run `eco_diag`). The repair of that
+  top's hold miss was therefore moved before the route (run record "Top:
+  scan input hold, repaired before the route"), and the ECO of the
+  released top had nothing to repair.
 - Two mutants of the draw with seed 2 (a stage clock gate enabled in every
   cycle, PARAM reads in idle slots) change no output, so no bench at the
   ports catches them; they are within the bars (run record "Bench:
@@ -176,5 +177,9 @@ with `SIGNOFF_JOBS`), and then the project's own checks (`make own-checks`:
 scan shift simulation, flat timing and the clock report across the levels,
 targets, and the four-state reset check, which `make xprop` also runs
 alone). After it, `make release` runs the sign-off command with the
-release bars on each level. A clean build took 3 hours 42 minutes at 15
-cores; a whole run takes 25 to 80 minutes, by level and jobs.
+release bars on each level. The rebuilt check compares the committed
+hand-off views with the build, so a level whose layout changed gets its
+views committed again (`make clock-report handoff-commit`, then a commit)
+before its sign-off run. A clean build took 3 hours 42 minutes at 15
+cores; a whole run takes 25 to 100 minutes, by level and jobs (the top's
+drc alone took 84 minutes at 5 jobs in `so_top_13`).
