@@ -189,7 +189,15 @@ access against the rails is not tested.
 
 * The partition pins, the top registers' window and the partitions'
   output hold budgets of the flat check (section 5) rest on the tree
-  stage's estimates, which this run did not change.
+  stage's estimates, which this run did not change. The tree stage's log
+  (``4_2_cts_repair.log``) against the clock report of run a605381 shows
+  where the estimate goes wrong: the pins of the east slices, u_slice1
+  and u_slice3, came within 1.0 ps of their estimates (244.5 ps to 243.5
+  and 243.7 ps routed), while the three pins fed through the trunk's
+  west leg came 14.1 to 18.1 ps early (u_elig 247.8 to 233.7 ps, u_slice0
+  251.1 to 233.8 ps, u_slice2 251.4 to 233.3 ps). The error is thus on
+  the west leg's estimate, not a common offset; no change to the tree
+  stage was tried in this run.
 * The release build is not one uninterrupted clean-checkout
   ``make signoff`` at the release commit: its top was built again from
   global route at a605381. The slice's detailed placement does not repeat
