@@ -195,9 +195,16 @@ access against the rails is not tested.
   and u_slice3, came within 1.0 ps of their estimates (244.5 ps to 243.5
   and 243.7 ps routed), while the three pins fed through the trunk's
   west leg came 14.1 to 18.1 ps early (u_elig 247.8 to 233.7 ps, u_slice0
-  251.1 to 233.8 ps, u_slice2 251.4 to 233.3 ps). The error is thus on
-  the west leg's estimate, not a common offset; no change to the tree
-  stage was tried in this run.
+  251.1 to 233.8 ps, u_slice2 251.4 to 233.3 ps). A probe (run
+  west_probe) read each pin's clock path stage by stage at the slow
+  corner, on the tree stage's database with placement estimates and on
+  the routed top with its SPEF (late derates on): the trunk's common
+  crossing buffer ``clock_trunk_cross`` takes 12.2 ps less routed than
+  estimated, the east leg's ``clock_trunk_east`` 7.8 ps more and the west
+  leg's ``clock_trunk_west`` 1.6 ps more, and every other stage is within
+  2.4 ps. The east leg's error thus cancels most of the crossing's, and
+  the west leg's does not. No change to the tree stage was tried in this
+  run.
 * The release build is not one uninterrupted clean-checkout
   ``make signoff`` at the release commit: its top was built again from
   global route at a605381. The slice's detailed placement does not repeat

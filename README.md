@@ -105,9 +105,11 @@ Open:
 - Partition pins: the top's tree places them by estimates, and the routed
   pins came 233.3 to 243.7 ps (10.4 ps apart) against 245 ± 10 ps, three
   of them up to 1.7 ps early of the window; the fifth pass had 241.3 to
-  250.2 ps. The estimate errs on the trunk's west leg: the east slices'
-  pins came within 1.0 ps of it, the three pins on the west leg 14.1 to
-  18.1 ps early (run record "Top: scan input hold, repaired before the
+  250.2 ps. Against the tree stage's estimates the east slices' pins came
+  within 1.0 ps and the three pins on the west leg 14.1 to 18.1 ps early:
+  the trunk's common crossing buffer is 12.2 ps faster routed than
+  estimated, which the east leg's buffer, 7.8 ps slower, mostly cancels
+  (run `west_probe`, run record "Top: scan input hold, repaired before the
   route", section 7). The top's own registers span 424.1 to 488.0 ps against
   477 ± 20 ps. Flat budgets: u_slice3 `rel_length[2]` holds 24.0 ps
   outside (slow) and u_slice0 `rel_length[2]` 20.0 ps (fast, just over)
