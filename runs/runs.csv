@@ -166,3 +166,4 @@ rel_top_3,ats_top,signoff --release,0.0141,,0.0083,0,0,1860.4,,top_scan_hold.rst
 rel_slice_2,ats_slice,signoff --release,0.0208,,0.0046,0,0,5219.0,,top_scan_hold.rst
 rel_elig_2,ats_elig,signoff --release,0.0052,,0.0085,0,0,2065.8,,top_scan_hold.rst
 west_probe,ats_top,clock path to each partition pin stage by stage: tree stage's placement estimate against routed SPEF (slow),,,,,,,,top_scan_hold.rst
+clean_build_2,all,make -j2 signoff from a clean checkout of 0216e60 (not ended when recorded): eligibility partition and slice through global route byte-equal to the release build,,,,,,,,top_scan_hold.rst

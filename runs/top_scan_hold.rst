@@ -208,6 +208,13 @@ access against the rails is not tested.
 * The release build is not one uninterrupted clean-checkout
   ``make signoff`` at the release commit: its top was built again from
   global route at a605381. The slice's detailed placement does not repeat
-  exactly, so a new clean build may make another slice layout.
+  exactly, so a new clean build may make another slice layout. A second
+  clean checkout, of 0216e60, was started into another empty build folder
+  with ``make -j2 signoff THREADS=6 TOP_THREADS=8 SIGNOFF_JOBS=7`` (run
+  clean_build_2). It had not ended when this record was written: at that
+  point its eligibility partition was equal to the release build's, byte
+  for byte, from the final database to the LEF and Liberty views, and its
+  slice was equal through global route (detailed placement, tree and
+  global route databases); the slice's detailed route was still running.
 * An ECO that must add cells after the route still reroutes the whole top
   (section 6).

@@ -101,7 +101,10 @@ Open:
   same input, and every later stage of the slice and the top moved with it.
   Six repeats of that step alone on one input gave equal results, so the
   trigger is unknown. A new clean build may therefore make another slice
-  layout, whose views would then differ from the committed ones.
+  layout, whose views would then differ from the committed ones. A second
+  clean build (run `clean_build_2`, not ended when this was written) was
+  byte-equal to the release build in the eligibility partition up to its
+  views and in the slice up to global route.
 - Partition pins: the top's tree places them by estimates, and the routed
   pins came 233.3 to 243.7 ps (10.4 ps apart) against 245 ± 10 ps, three
   of them up to 1.7 ps early of the window; the fifth pass had 241.3 to
