@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(TOP_FLOW)/common.tcl
+source $::env(TOP_FLOW)/clock_arrivals.tcl
 read_db $build/5_3_route.odb
 read_corner_libraries
 set_parasitics
@@ -50,6 +51,112 @@ set_propagated_clock [all_clocks]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 eco_report before
 
+# ------------------------------------------------------------ partition pins
+# The tree stage aims each partition clock pin on global-route estimates
+# (cts.tcl). On the release build's routed top (top_route_11) they erred
+# by trunk stage: read at the slow corner on global routes and on the
+# extracted wires, the long net from the port stage to the crossing stage
+# was estimated at 22.2 fF against 15.1 fF extracted, and the crossing
+# stage reached the spine 14 ps sooner routed; the spine's east leg took
+# 20.6 ps of wire routed against 11.0 ps estimated, on the same 81 um of
+# M4 as the west leg, whose estimate held. The routed pins then lay at
+# 228.0 to 238.2 ps (midway between early and late, as the flat check
+# reads them) against the 245 ps that the partitions' SDC gives as the
+# clock's source latency, the west three 10 ps before the east two.
+# Each pin is trimmed here towards that latency by Vt. Every buffer on a
+# pin's own branch (its driver and the pad stages that feed nothing
+# else) may go from LVT to RVT, which has the same footprint, so no wire
+# changes. On that top RVT added 6.3 to 9.0 ps a stage at the slow corner
+# and 1.7 to 4.1 ps at the fast one (probe pin_trim). Of the choices on
+# each branch, the one that brings the pin nearest its aim is kept, the
+# fewest swaps on a tie. RVT is slower only, so a late pin stays.
+proc partition_latency {} {
+  set file [file normalize $::env(TOP_FLOW)/../../constraints/ats_partition.sdc]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set top_clock_delay ([0-9.]+)} $text -> latency]} {
+    error "eco: no top_clock_delay in $file"
+  }
+  return $latency
+}
+
+# The buffers that feed only this partition's clock pin, from the pin back
+# to the first net with another load
+proc pin_branch {partition} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $partition] findITerm clk] getNet]
+  set branch {}
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend branch $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $branch
+}
+
+proc trim_partition_pin {partition aim} {
+  set db [ord::get_db]
+  set cells {}
+  foreach inst [pin_branch $partition] {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_L $master]} {
+      lappend cells [list $inst $master [regsub {_L$} $master _R]]
+    }
+  }
+  sta::worst_slack_cmd max
+  set before [clock_arrival $partition/clk slow]
+  set best 0
+  set best_miss [expr {abs($before - $aim)}]
+  set best_count 0
+  set count [llength $cells]
+  for {set choice 1} {$choice < (1 << $count)} {incr choice} {
+    set swaps 0
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lindex $cells $k] inst low high
+      $inst swapMaster [$db findMaster [expr {($choice >> $k) & 1 ? $high : $low}]]
+      incr swaps [expr {($choice >> $k) & 1}]
+    }
+    sta::worst_slack_cmd max
+    set miss [expr {abs([clock_arrival $partition/clk slow] - $aim)}]
+    if {$miss < $best_miss - 0.05 || (abs($miss - $best_miss) <= 0.05 && $swaps < $best_count)} {
+      set best $choice
+      set best_miss $miss
+      set best_count $swaps
+    }
+  }
+  set names {}
+  for {set k 0} {$k < $count} {incr k} {
+    lassign [lindex $cells $k] inst low high
+    $inst swapMaster [$db findMaster [expr {($best >> $k) & 1 ? $high : $low}]]
+    if {($best >> $k) & 1} { lappend names [$inst getName] }
+  }
+  sta::worst_slack_cmd max
+  puts [format "eco: %-9s pin %.1f ps to %.1f ps (fast %.1f ps), aim %.1f ps, RVT on %s" $partition \
+    $before [clock_arrival $partition/clk slow] [clock_arrival $partition/clk fast] $aim \
+    [expr {[llength $names] ? [join $names ", "] : "none"}]]
+  return [llength $names]
+}
+
+set aim [partition_latency]
+set trims 0
+foreach partition {u_elig u_slice0 u_slice1 u_slice2 u_slice3} {
+  incr trims [trim_partition_pin $partition $aim]
+}
+# No router has watched this session yet, so the swaps are made on the
+# database as read and written out for the steps below
+write_db $build/5_4_trim.odb
+puts "eco: $trims partition clock buffers swapped to RVT"
+eco_report trimmed
+
 # ------------------------------------------------------------ decision
 # A routed layout that meets timing with margin goes on unchanged.
 proc eco_misses {} {
@@ -69,7 +176,7 @@ proc eco_misses {} {
 }
 if {[eco_misses] == 0} {
   puts "eco: nothing to repair"
-  file copy -force $build/5_3_route.odb $build/5_4_eco.odb
+  file copy -force $build/5_4_trim.odb $build/5_4_eco.odb
   exit
 }
 
@@ -78,8 +185,8 @@ if {[eco_misses] == 0} {
 # need no route. They are tried first. In this session a swap outside an
 # incremental global route crashed the router's callback, and one inside it
 # took the wires of the cell's nets (14 nets on the fourth layout), so the
-# swaps found here are made again on a copy of the routed database that no
-# router watches.
+# swaps found here are made again on a copy of the trimmed routed database
+# that no router watches.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -89,7 +196,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 2 -sequence vt_swap
 if {[eco_misses] == 0} {
   set routed [odb::dbDatabase_create]
-  odb::read_db $routed $build/5_3_route.odb
+  odb::read_db $routed $build/5_4_trim.odb
   set routed_block [[$routed getChip] getBlock]
   set swaps 0
   foreach inst [$block getInsts] {
