@@ -4,6 +4,7 @@
 
 source $::env(TOP_FLOW)/common.tcl
 source $::env(TOP_FLOW)/clock_arrivals.tcl
+source $::env(TOP_FLOW)/clock_balance.tcl
 read_db $build/5_3_route.odb
 read_corner_libraries
 set_parasitics
@@ -42,13 +43,33 @@ extract_stage 5_3_route
 # chosen when the SDC is read. Read ahead of the SPEF, the choice fell on
 # timing without wires: the release build's ECO then read hold +5.9 ps at
 # the slow corner where the routed top misses by 8.7 ps (scan_in[92]).
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-
 # Hold from scan_en as in global route (grt.tcl), counted with it free,
-# from the register nearest the mean on the extracted wires
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# from the register nearest the mean on the extracted wires.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+}
+read_constraints
+
+# Setup and hold under 2 ps at either corner, hold with scan_en free, and
+# slew or capacitance violations
+proc eco_misses {} {
+  set misses 0
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -corner $corner -max] < 2.0} { incr misses }
+    if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
+  }
+  incr misses [sta::max_slew_violation_count]
+  incr misses [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
 eco_report before
 
 # ------------------------------------------------------------ partition pins
@@ -151,29 +172,162 @@ set trims 0
 foreach partition {u_elig u_slice0 u_slice1 u_slice2 u_slice3} {
   incr trims [trim_partition_pin $partition $aim]
 }
+puts "eco: $trims partition clock buffers swapped to RVT"
+eco_report pins
+
+# ------------------------------------------------------------ top register taps
+# The pin trim moves the partitions' registers later, and the top's own
+# registers must stay inside the partitions' sink window (specification,
+# section 6). On the release build's routed top, trimmed as above, the
+# three lowest register taps of the west strip began 12.4 ps before the
+# earliest partition sink (424.0 against 436.4 ps, clock report of run
+# 20937df) and the clock gate taps of the spine 0.3 ps before it. Each
+# region tap whose earliest register comes before the partitions'
+# earliest sink, with 5 ps to spare, is lifted by LVT-to-RVT swaps on the
+# buffers that feed nothing else: the tap and the pad stages in front of
+# it. The fewest swaps that reach the aim are kept, the least lift among
+# those, and all of them where none reaches it. Arrivals are read at the
+# slow corner without derates, as the clock report reads the window. The
+# partitions' earliest sink is taken as each pin's early arrival plus its
+# view's shortest tree path (min_clock_tree_path): 433.4 ps on that top,
+# where the clock report gave 436.4 ps, hence the 5 ps. Where the swaps
+# leave the top with a timing miss that it did not have, they are undone.
+
+# Earliest rising arrival in ps at the slow corner over a list of pins
+proc earliest_arrival {pins} {
+  set ends [find_timing_paths -to $pins -unconstrained -path_delay min -corner slow \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "eco: no clock arrival at [llength $pins] pins"
+  }
+  return [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
+}
+
+# The region tap that a register's clock comes through, or ""
+proc register_tap {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set up [$driver getInst]
+    if {[string match clock_tap_* [$up getName]] || [string match clock_gates_* [$up getName]]} {
+      return $up
+    }
+    set input [$up findITerm A]
+    if {$input eq "NULL"} { set input [$up findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The tap and the pad stages in front of it that feed nothing else
+proc tap_branch {tap} {
+  set branch [list $tap]
+  set net [[$tap findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
+    lappend branch [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $branch
+}
+
+proc lift_tap {tap pins aim} {
+  set db [ord::get_db]
+  set cells {}
+  foreach inst [tap_branch $tap] {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_L $master]} {
+      lappend cells [list $inst $master [regsub {_L$} $master _R]]
+    }
+  }
+  set before [earliest_arrival $pins]
+  set count [llength $cells]
+  set best [expr {(1 << $count) - 1}]
+  set best_count $count
+  set best_time Inf
+  for {set choice 1} {$choice < (1 << $count)} {incr choice} {
+    set swaps 0
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lindex $cells $k] inst low high
+      $inst swapMaster [$db findMaster [expr {($choice >> $k) & 1 ? $high : $low}]]
+      incr swaps [expr {($choice >> $k) & 1}]
+    }
+    set time [earliest_arrival $pins]
+    if {$time >= $aim && ($swaps < $best_count || ($swaps == $best_count && $time < $best_time))} {
+      set best $choice
+      set best_count $swaps
+      set best_time $time
+    }
+  }
+  set names {}
+  for {set k 0} {$k < $count} {incr k} {
+    lassign [lindex $cells $k] inst low high
+    $inst swapMaster [$db findMaster [expr {($best >> $k) & 1 ? $high : $low}]]
+    if {($best >> $k) & 1} { lappend names [list $inst $low] }
+  }
+  puts [format "eco: %-24s %4d registers, earliest %.1f ps to %.1f ps, aim %.1f ps, RVT on %s" \
+    [$tap getName] [llength $pins] $before [earliest_arrival $pins] $aim \
+    [expr {[llength $names] ? [join [lmap entry $names {[lindex $entry 0] getName}] ", "] : "none"}]]
+  return $names
+}
+
+set misses_before [eco_misses]
+unset_timing_derate
+set block [ord::get_db_block]
+set partition_earliest Inf
+foreach library $::env(TOP_BLOCK_LIBS) {
+  set cell [string map {_slow.lib ""} [file tail $library]]
+  lassign [view_insertion $library] shortest longest
+  foreach partition {u_elig u_slice0 u_slice1 u_slice2 u_slice3} {
+    if {[[[$block findInst $partition] getMaster] getName] eq $cell} {
+      set partition_earliest [expr {min($partition_earliest, \
+        [earliest_arrival [get_pins $partition/clk]] + $shortest)}]
+    }
+  }
+}
+set tap_aim [expr {$partition_earliest + 5.0}]
+set tap_registers [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+  set tap [register_tap $inst]
+  if {$tap ne ""} {
+    dict lappend tap_registers [$tap getName] [get_pins [$inst getName]/CLK]
+  }
+}
+set lifted {}
+dict for {name pins} $tap_registers {
+  if {[earliest_arrival $pins] < $tap_aim} {
+    lappend lifted {*}[lift_tap [$block findInst $name] $pins $tap_aim]
+  }
+}
+read_constraints
+if {[eco_misses] > $misses_before} {
+  foreach entry $lifted {
+    lassign $entry inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "eco: the tap swaps left a timing miss, [llength $lifted] undone"
+  set lifted {}
+  read_constraints
+}
+puts [format "eco: partitions' earliest sink %.1f ps, %d tap buffers swapped to RVT" \
+  $partition_earliest [llength $lifted]]
+
 # No router has watched this session yet, so the swaps are made on the
 # database as read and written out for the steps below
 write_db $build/5_4_trim.odb
-puts "eco: $trims partition clock buffers swapped to RVT"
 eco_report trimmed
 
 # ------------------------------------------------------------ decision
 # A routed layout that meets timing with margin goes on unchanged.
-proc eco_misses {} {
-  set misses 0
-  foreach corner {slow fast} {
-    if {[sta::worst_slack -corner $corner -max] < 2.0} { incr misses }
-    if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
-  }
-  unset_case_analysis [get_ports scan_en]
-  foreach corner {slow fast} {
-    if {[sta::worst_slack -corner $corner -min] < 2.0} { incr misses }
-  }
-  incr misses [sta::max_slew_violation_count]
-  incr misses [sta::max_capacitance_violation_count]
-  set_case_analysis 0 [get_ports scan_en]
-  return $misses
-}
 if {[eco_misses] == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/5_4_trim.odb $build/5_4_eco.odb

@@ -124,9 +124,11 @@ $(eval $(call top_stage,5_3_route,equiv-top,$(TOP_BUILD)/5_2_repair.stamp,route)
 # The last setup, hold and slew misses are repaired on the routed database
 # with extracted parasitics, legalised and routed again incrementally.
 # Each partition clock pin is first trimmed towards the partitions' source
-# latency by Vt swaps on its own branch (eco.tcl).
+# latency, and each early register tap of the top lifted into the
+# partitions' sink window, by Vt swaps on their own branches (eco.tcl).
 $(eval $(call top_stage,5_4_eco,top-5_3_route,$(TOP_BUILD)/5_3_route.stamp,eco,$(TOP_SDC) \
-  $(TOP_FLOW)/clock_arrivals.tcl $(TOP_FLOW)/extract.tcl $(CURDIR)/constraints/ats_partition.sdc))
+  $(TOP_FLOW)/clock_arrivals.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/extract.tcl \
+  $(CURDIR)/constraints/ats_partition.sdc $(TOP_BLOCK_LIBS)))
 $(eval $(call top_stage,6_final,top-5_4_eco,$(TOP_BUILD)/5_4_eco.stamp,pin_clearance))
 
 top-final-timing-%: top-6_final
