@@ -182,11 +182,16 @@ eco_report pins
 # three lowest register taps of the west strip began 12.4 ps before the
 # earliest partition sink (424.0 against 436.4 ps, clock report of run
 # 20937df) and the clock gate taps of the spine 0.3 ps before it. Each
-# region tap whose earliest register comes before the partitions'
+# register tap whose earliest register comes before the partitions'
 # earliest sink, with 5 ps to spare, is lifted by LVT-to-RVT swaps on the
 # buffers that feed nothing else: the tap and the pad stages in front of
-# it. The fewest swaps that reach the aim are kept, the least lift among
-# those, and all of them where none reaches it. Arrivals are read at the
+# it. The clock gate taps are left alone: the gated registers at the
+# spine take the slices' outputs, and lifting the spine's two gate taps
+# by 7.1 and 7.2 ps (trial trim_eco_2) took u_slice3's rel_length[2]
+# to -23.9 ps and u_slice1's to -19.7 ps of hold outside, against the
+# -20 ps that the slices were timed with, in the flat check. The fewest
+# swaps that reach the aim are kept, the least lift among those, and all
+# of them where none reaches it. Arrivals are read at the
 # slow corner without derates, as the clock report reads the window. The
 # partitions' earliest sink is taken as each pin's early arrival plus its
 # view's shortest tree path (min_clock_tree_path): 433.4 ps on that top,
@@ -203,15 +208,19 @@ proc earliest_arrival {pins} {
   return [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
 }
 
-# The region tap that a register's clock comes through, or ""
+# The register tap that a register's clock comes through, or "" behind a
+# clock gate tap
 proc register_tap {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set up [$driver getInst]
-    if {[string match clock_tap_* [$up getName]] || [string match clock_gates_* [$up getName]]} {
+    if {[string match clock_tap_* [$up getName]]} {
       return $up
+    }
+    if {[string match clock_gates_* [$up getName]]} {
+      return ""
     }
     set input [$up findITerm A]
     if {$input eq "NULL"} { set input [$up findITerm CLK] }
