@@ -49,10 +49,10 @@ ats_top,core_area_um2,88250.4
 ats_top,die_area_um2,88250.4
 ats_top,excepted_endpoints,0
 ats_top,exceptions,2
-ats_top,hold_slack_ns,0.008298
+ats_top,hold_slack_ns,0.008394
 ats_top,period_ns,1.111
-ats_top,power_mw,279.26
-ats_top,setup_slack_ns,0.014148
+ats_top,power_mw,279.252
+ats_top,setup_slack_ns,0.027528
 ats_top,synth_cells,7677
 ats_top,timed_endpoints,11678
 ats_top,wire_length_um,182200
