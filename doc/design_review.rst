@@ -45,10 +45,10 @@ route has not finished, so the top has no sign-off run yet.
        the rest (section 5.1).
      - global route top_grt_7 and detailed route top_route_7 of the top's third
        layout, and the target check (``make target-check``, item channels)
-     - global route without overflow, south channel 11.712 um (top_grt_7). The
-       detailed route stopped at 3 markers without a database (top_route_7).
-       The target check was last recorded on the first layout (own_1). Top
-       sign-off run open.
+     - passes. Global route without overflow, south channel 11.712 um
+       (top_grt_7); the released top routed with 0 markers (top_route_11),
+       the target check passes with the widest channel at 12.000 um
+       (own_10), and the top gives SIGNOFF PASS (so_top_14).
    * - R2
      - The release path took seven cycles: the port register, a
        distribution stage, the slice input, the next slot, the slice
@@ -160,10 +160,13 @@ route has not finished, so the top has no sign-off run yet.
        the slice SRAM path budget restated as 715 ps (section 6).
      - clock report (``make clock-report``) and flat timing
        (``make flat-timing``) on the routed levels
-     - open. Neither check has run on the third layout, which has no routed top
-       (top sign-off run open). At global route the partition pins lie 14.6 ps
-       apart against 10 ps (top_grt_7, estimate). The first layout failed flat
-       skew at 114.0 ps (own_1).
+     - passes in part on the released layouts (clock report of run 22ea386,
+       flat_15): flat skew 74.2 ps, 121.5 ps derated, reported side by side;
+       partition types within 10 ps (register means 471.8 to 473.0 ps);
+       partition pins 1.8 ps apart. Missed: the spread inside the slice,
+       53.6 ps against 40 ps (so_slice_11), and the top's registers, 436.1
+       to 488.0 ps against 477 ± 20 ps. The first layout failed flat skew at
+       114.0 ps (own_1).
    * - R10
      - The bucket-empty rewrite ignored the 1 ns group rule. With two
        schedulers of one group at 1 ns per byte, a burst duration of
@@ -187,8 +190,9 @@ route has not finished, so the top has no sign-off run yet.
      - shift, which writes every table word, shifts, resets and reads every
        word back
      - passes on the RTL and in gate-level simulation of route_6 of both
-       partitions (so_slice_5, so_elig_12) and of top_grt_7 (so_top_gs_grt7).
-       Top sign-off run open.
+       partitions (so_slice_5, so_elig_12) and of top_grt_7 (so_top_gs_grt7),
+       and in the gate-level simulation of the released netlists of all
+       three levels (so_slice_11, so_elig_17, so_top_14).
    * - S1
      - Registering ``relN_ready`` at its pin breaks the valid/ready
        handshake. The output register then acts on the ready of the cycle
@@ -269,9 +273,10 @@ bench could not show.
        the chains, would have broken full scan.
      - ``shift`` in gate-level simulation (sign-off gatesim) of each final
        netlist
-     - passes on route_6 of u_elig (so_elig_12) and on top_grt_7
-       (so_top_gs_grt7), and fails on the netlist without the gate
-       (so_probe_r2). Top sign-off run open.
+     - passes on route_6 of u_elig (so_elig_12), on top_grt_7
+       (so_top_gs_grt7) and on the released netlists of all three levels
+       (so_slice_11, so_elig_17, so_top_14), and fails on the netlist without
+       the gate (so_probe_r2).
    * - P3
      - Flat timing across the levels puts the partitions' clock pins at
        281.5 to 304.1 ps from ``clk`` at the slow corner, where each
@@ -287,9 +292,10 @@ bench could not show.
        at their own registers, so they do not change with it.
      - flat timing (``make flat-timing``) and the clock report
        (``make clock-report``) on the routed top
-     - open. The partitions of route_6 take 245 ps. At global route the pins
-       lie at 254.3 to 268.9 ps, 14.6 ps apart (top_grt_7, estimate). Neither
-       check has run on the third layout. Top sign-off run open.
+     - passes. The released top delivers the pins at 248.8 to 250.6 ps, 1.8
+       ps apart (clock report of run 22ea386), once its ECO stage has
+       trimmed them by Vt (run record "Top: clock trims by Vt after the
+       route"), and flat timing meets every partition budget (flat_15).
    * - P4
      - The slice's smallest SRAMs (6.08 um wide) met only one or two of the
        partition grid's M5 straps, 5.4 um apart, and static IR drop reached

@@ -133,10 +133,12 @@ Level                           Limit  Static drop               Power     Run
 ==============================  =====  ========================  ========  ============
 ats_slice                       1%     0.64%                     48.8 mW   so_slice_11
 ats_elig                        1%     0.59%                     80.9 mW   so_elig_17
-ats_top                         2%     1.58% VDD, 1.91% VSS      279.3 mW  so_top_13
+ats_top                         2%     1.58% VDD, 1.91% VSS      279.3 mW  so_top_14
 ==============================  =====  ========================  ========  ============
 
-All three figures are those of the release build.
+The partitions' figures are those of the release build, the top's those
+of the same build with its clock trimmed (run record "Top: clock trims by
+Vt after the route").
 
 The top's power figure came out at 196.2, 83.4 and 276.9 mW in three runs on
 one database, and the cause is not known (run record "Partition rebuild:
@@ -151,21 +153,21 @@ through a common trunk to the five partitions' clock pins, each at the middle
 of its spine edge, and to the top's own registers. There is no other clock,
 and nothing in the block is asynchronous. The latencies at the slow corner
 are listed below against the budgets of the Kalij-ATS specification,
-section 6, for the layout that is handed off (clock report of run a605381,
-on the release build's routed levels).
+section 6, for the layout that is handed off (clock report of run 22ea386,
+on the release build's routed levels with the top's clock trimmed after
+the route, run record "Top: clock trims by Vt after the route").
 
 =================================  ===================  ==============================================
 Segment                            Budget               Delivered
 =================================  ===================  ==============================================
-``clk`` edge to partition pins     245 ps within 10 ps  233.3 to 243.7 ps (three pins up to 1.7 ps
-                                                        early of the window)
-``clk`` port to the top's sinks    477 ps within 20 ps  424.1 to 488.0 ps, mean 461.5 ps (the
-                                                        earliest 32.9 ps early of the window)
-partition registers from ``clk``   452 to 502 ps, by    420.0 to 502.6 ps, means 455.2 to 465.3 ps
+``clk`` edge to partition pins     245 ps within 10 ps  248.8 to 250.6 ps, 1.8 ps apart
+``clk`` port to the top's sinks    477 ps within 20 ps  436.1 to 488.0 ps, mean 461.8 ps (the
+                                                        earliest 20.9 ps early of the window)
+partition registers from ``clk``   452 to 502 ps, by    436.4 to 510.3 ps, means 471.8 to 473.0 ps
                                    the two segments
-``clk`` to any sink                at most 595 ps       502.6 ps, 527.7 ps with derates
-flat skew                          at most 100 ps       82.6 ps, 128.7 ps with derates (fast 58.0 ps
-                                                        and 86.3 ps)
+``clk`` to any sink                at most 595 ps       510.3 ps, 535.8 ps with derates
+flat skew                          at most 100 ps       74.2 ps, 121.5 ps with derates (fast 55.2 ps
+                                                        and 83.9 ps)
 =================================  ===================  ==============================================
 
 The port budgets of section 4 count from the mean clock arrival at the top's
@@ -358,16 +360,17 @@ File                                        Content                             
 ``clock_report.rst``                        insertion, flat skew, partition pins, hold buffers  yes
 ==========================================  ==================================================  =========
 
-The committed views of all three levels come from the release build
-(run records "Release build: a clean checkout to sign-off" and "Top: scan
-input hold, repaired before the route"): the partitions' from their
-routed layouts, the top's from its layout routed again with the scan
-input hold repair. All three give SIGNOFF PASS, whole and with the
-release bars (``so_slice_11``, ``so_elig_17``, ``so_top_13``;
-``rel_slice_2``, ``rel_elig_2``, ``rel_top_3``), whose rebuilt checks show
-the committed views equal to that build. The clock report is that of the
-same layouts (run a605381). Every timing figure that passes through an
-SRAM rests on the kit's typical-only SRAM views and is an estimate.
+The committed views of the partitions come from the release build's
+routed layouts, which a second clean build reproduced file by file (run
+record "Top: clock trims by Vt after the route", run clean_build_2). The
+top's come from the same routed top with its clock trimmed after the
+route by Vt swaps, which change no wire (run 2084e7b). All three give
+SIGNOFF PASS, whole and with the release bars (``so_slice_11``, ``so_elig_17``, ``so_top_14``;
+``rel_slice_2``, ``rel_elig_2``, ``rel_top_6``), whose rebuilt
+checks show the committed views equal to that build. The clock report is
+that of the same layouts (run 22ea386). Every timing figure that passes
+through an SRAM rests on the kit's typical-only SRAM views and is an
+estimate.
 
 9 Open items
 ============
@@ -378,10 +381,10 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-partition clock pins             233.3 to 243.7 ps against 245 ± 10 ps            clock report
-                                                                                  of a605381
-partition output budgets         u_slice3 ``rel_length[2]`` holds 24.0 ps         flat_12
-                                 outside (slow), u_slice0 ``rel_length[2]``
-                                 20.0 ps (fast, just over), against 20 ps
+top's own registers              436.1 to 488.0 ps against 477 ± 20 ps; the       clock report
+                                 earliest 0.3 ps before the partitions' earliest  of 22ea386
+                                 sink (436.4 ps)
+partition registers              latest 510.3 ps against the 502 ps that the two  clock report
+                                 segments of section 3 allow                      of 22ea386
 slice skew                       53.6 ps against 40 ps inside a partition         so_slice_11
 ===============================  ===============================================  ==============

@@ -492,23 +492,31 @@ are taken off the tool's macro tree and hung on the register tree, because the
 tool otherwise clocks them well before the flops. Clock wires are estimated
 with M5 resistance.
 
-The routed block of the release build delivers the figures below (clock
-report of run a605381, on the top routed again in top_route_11 over the
-release build's tree; slow corner unless marked fast). Its partition pins
-miss the 245 ps budget by up to 11.7 ps; the fifth top pass, on the
-earlier slice layout, delivered 241.3 to 250.2 ps (clock report of run
-2ae1d5e).
+The routed block delivers the figures below (clock report of run 22ea386,
+on the release build's routed levels with the top's clock trimmed after
+the route; slow corner unless marked fast). The tree stage aims the pins
+on global-route estimates, which put the west leg's three pins 14 to
+18 ps late of where they were routed (run record "Top: clock trims by Vt
+after the route"). The top's ECO stage therefore trims each pin towards
+245 ps, and lifts each register tap of the top whose earliest register
+would come before the partitions' earliest sink, by LVT-to-RVT swaps on
+their own branches. Before the trims the pins lay at 233.3 to 243.7 ps
+(clock report of run a605381).
 
 =================================  ==========================================
 Segment                            Delivered
 =================================  ==========================================
-``clk`` edge to partition pins     233.3 to 243.7 ps, 10.4 ps apart
-``clk`` port to any sink           502.6 ps, 527.7 ps with derates
-flat skew                          82.6 ps (128.7 ps derated), fast 58.0 ps
-                                   (86.3 ps derated)
-top registers                      424.1 to 488.0 ps, mean 461.5 ps
-partition registers                420.0 to 502.6 ps, means 455.2 to 465.3 ps
+``clk`` edge to partition pins     248.8 to 250.6 ps, 1.8 ps apart
+``clk`` port to any sink           510.3 ps, 535.8 ps with derates
+flat skew                          74.2 ps (121.5 ps derated), fast 55.2 ps
+                                   (83.9 ps derated)
+top registers                      436.1 to 488.0 ps, mean 461.8 ps
+partition registers                436.4 to 510.3 ps, means 471.8 to 473.0 ps
 =================================  ==========================================
+
+The top's registers miss the 467 to 487 ps of the budget, and those
+behind the spine's clock gate taps come 0.3 ps before the partitions'
+earliest sink.
 
 Inside the slice the sign-off spread is 53.6 ps (run so_slice_11), above
 the 40 ps of the table.

@@ -158,7 +158,7 @@ top_final_11,ats_top,6_final own timing,0.0150,,0.0090,,,,,top_scan_hold.rst
 clock_a605381,ats_top,own clock report,,,,,,,,top_scan_hold.rst
 so_top_12,ats_top,signoff stopped (slack failed on the stale pending row only),,,,,,,,top_scan_hold.rst
 rel_top_2,ats_top,signoff --release stopped (slack failed on the stale pending row only),,,,,,,,top_scan_hold.rst
-eco_diag,ats_top,detailed route again of top_route_10 with no repair: 504 after iterations 0 and 1, all on clock nets,,,,,504,,,top_scan_hold.rst
+eco_diag,ats_top,detailed route again of top_route_10 with no repair: 504 after iterations 0 and 1; all on clock nets,,,,,504,,,top_scan_hold.rst
 own_7,all,own checks,,,,,,,,top_scan_hold.rst
 flat_12,all,own flat timing,0.0052,,0.0049,,,,,top_scan_hold.rst
 so_top_13,ats_top,signoff,0.0141,,0.0083,0,0,1860.4,,top_scan_hold.rst
@@ -166,4 +166,29 @@ rel_top_3,ats_top,signoff --release,0.0141,,0.0083,0,0,1860.4,,top_scan_hold.rst
 rel_slice_2,ats_slice,signoff --release,0.0208,,0.0046,0,0,5219.0,,top_scan_hold.rst
 rel_elig_2,ats_elig,signoff --release,0.0052,,0.0085,0,0,2065.8,,top_scan_hold.rst
 west_probe,ats_top,clock path to each partition pin stage by stage: tree stage's placement estimate against routed SPEF (slow),,,,,,,,top_scan_hold.rst
-clean_build_2,all,make -j2 signoff from a clean checkout of 0216e60 (not ended when recorded): eligibility partition and slice through global route byte-equal to the release build,,,,,,,,top_scan_hold.rst
+clean_build_2,all,make -j2 signoff from a clean checkout of 0216e60 into an empty folder (stopped once and resumed with the same command): every level equal to the release build file by file up to the top's routed database (scripts/compare_builds.py); SIGNOFF PASS whole on all three levels and own checks as recorded,,,,,,,,top_clock_trim.rst
+pin_probe,ats_top,clock path to each partition pin at the slow corner on placement estimates and global routes of the release top and on its extracted wires: west pins 14 to 18 ps early routed,,,,,,,,top_clock_trim.rst
+pin_trim,ats_top,each buffer on a partition pin's own branch swapped to RVT alone on the routed release top: +6.3 to +9.0 ps slow and +1.7 to +4.1 ps fast,,,,,,,,top_clock_trim.rst
+whatif_A,all,flat check on the routed netlists with eight branch buffers in RVT by hand: pins 243.8 to 247.9 ps; u_elig input budget 18.3 ps at the fast corner (missed),0.0052,,0.0056,,,,,top_clock_trim.rst
+trim_eco_1,ats_top,ECO stage with the pin trim (20937df) on the release build's routed top: pins 244.0 to 245.1 ps; nothing to repair,0.0150,,0.0090,,,,,top_clock_trim.rst
+own_8,all,own checks on the trim_eco_1 top: every item passes,,,,,,,,top_clock_trim.rst
+flat_13,all,own flat timing on the trim_eco_1 top,0.0052,,0.0056,,,,,top_clock_trim.rst
+clock_20937df,ats_top,own clock report on the trim_eco_1 top: pins 248.8 to 250.6 ps; top registers from 424.0 ps,,,,,,,,top_clock_trim.rst
+rel_top_4,ats_top,signoff --release on the trim_eco_1 top stopped after 21 minutes (replaced by the tap lift),,,,,,,,top_clock_trim.rst
+trim_eco_2,ats_top,ECO stage with the pin trim and every early tap lifted (a2ed053): six swaps,0.0266,,0.0096,,,,,top_clock_trim.rst
+own_9,all,own checks on the trim_eco_2 top: flat budget u_slice3 rel_length[2] -23.9 ps (missed),,,,,,,,top_clock_trim.rst
+flat_14,all,own flat timing on the trim_eco_2 top,0.0052,,0.0056,,,,,top_clock_trim.rst
+trim_eco_3,ats_top,ECO stage with the pin trim and the register taps lifted (2084e7b): four tap swaps; nothing to repair,0.0282,,0.0092,,,,,top_clock_trim.rst
+own_10,all,own checks on the trim_eco_3 top: every item passes,,,,,,,,top_clock_trim.rst
+flat_15,all,own flat timing on the trim_eco_3 top,0.0052,,0.0056,,,,,top_clock_trim.rst
+clock_22ea386,ats_top,own clock report on the trim_eco_3 top: pins 248.8 to 250.6 ps; top registers 436.1 to 488.0 ps; skew 74.2 ps,,,,,,,,top_clock_trim.rst
+so_slice_12,ats_slice,signoff (clean_build_2),0.0208,,0.0046,0,0,5219.0,,top_clock_trim.rst
+so_elig_18,ats_elig,signoff (clean_build_2),0.0052,,0.0085,0,0,2065.8,,top_clock_trim.rst
+rel_slice_3,ats_slice,signoff --release (clean_build_2),0.0208,,0.0046,0,0,5219.0,,top_clock_trim.rst
+rel_elig_3,ats_elig,signoff --release (clean_build_2),0.0052,,0.0085,0,0,2065.8,,top_clock_trim.rst
+so_top_14,ats_top,signoff of the trim_eco_3 top,0.0275,,0.0084,0,0,1860.4,,top_clock_trim.rst
+so_top_15,ats_top,signoff (clean_build_2),0.0141,,0.0083,0,0,1860.4,,top_clock_trim.rst
+rel_top_5,ats_top,signoff --release (clean_build_2),0.0141,,0.0083,0,0,1860.4,,top_clock_trim.rst
+own_11,all,own checks of clean_build_2 (0216e60): flat budgets missed as in own_7; scan; clock report; targets and four-state pass,,,,,,,,top_clock_trim.rst
+flat_16,all,own flat timing of clean_build_2,0.0052,,0.0049,,,,,top_clock_trim.rst
+rel_top_6,ats_top,signoff --release of the trim_eco_3 top,0.0275,,0.0084,0,0,1860.4,,top_clock_trim.rst

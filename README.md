@@ -11,62 +11,77 @@ units. The design holds about 119,000 cells and 45 SRAM macros.
 
 ![Routed top level](doc/images/ats_top_routed.png)
 
-The picture shows the routed top of the release build (run
-`top_route_11`, reduced as `make readme-image` does): the eligibility
-partition at the west, the four slices around the spine, and the top's
-cells in the west and east regions, the spine and the channels.
+The picture shows the routed top (run `trim_eco_3`, reduced as
+`make readme-image` does): the eligibility partition at the west, the four
+slices around the spine, and the top's cells in the west and east regions,
+the spine and the channels.
 
-**Status: release 1.0, signed off at commit 20c4c90.** The sign-off command gives
-SIGNOFF PASS on all three levels of the release build, in whole runs and
-with the release bars (`so_slice_11`, `so_elig_17`, `so_top_13`;
-`rel_slice_2`, `rel_elig_2`, `rel_top_3`), and `signoff/pending` is empty.
-The release build is a clean checkout of 41b7a7a built into an empty
-build folder (run `rel_build`); its top was then built again from global
-route on at commit a605381, which repairs hold from the scan inputs with
-more margin, and every other stage stayed current by content (run record
-"Top: scan input hold, repaired before the route"). That is not one
-uninterrupted clean-checkout `make signoff` at the release commit, and the
-slice's detailed placement does not repeat exactly (below), so a new clean
-build may make another slice layout. The project's own flat timing misses
-its partition budgets (below), and the clock report misses the partition
-pins.
+**Status: release 1.1, signed off at commit 86262a9.** The sign-off
+command gives SIGNOFF PASS on all three levels, in whole runs and with the
+release bars (`so_slice_11`, `so_elig_17`, `so_top_14`; `rel_slice_2`,
+`rel_elig_2`, `rel_top_6`), and `signoff/pending` is empty. The project's
+own checks pass on every item (`own_10`): flat timing across the
+hierarchy in both modes at both corners with every partition budget met,
+the clock report's insertion, skew and partition pins, scan shift,
+targets and the four-state reset run. The top's own registers still miss
+their clock window (below).
+
+Release 1.1 is release 1.0 (commit 20c4c90) with the top's clock trimmed
+after the route. The top's ECO stage brings each partition clock pin to
+the partitions' 245 ps by LVT-to-RVT swaps on the pin's own branch, and
+lifts the top's early register taps the same way (commits 20937df to
+2084e7b, run record "Top: clock trims by Vt after the route"); no wire
+changes. Provenance: a `make -j2 signoff` from a clean checkout of
+0216e60 into an empty build folder (run `clean_build_2`, stopped once by
+hand and resumed with the same command, every finished stage kept by
+content) made every level's results equal to the release build's, file
+by file up to the top's routed database (`scripts/compare_builds.py`,
+dates left out), and gave SIGNOFF PASS whole and with the release bars
+on all three levels (`so_slice_12`, `so_elig_18`, `so_top_15`;
+`rel_slice_3`, `rel_elig_3`, `rel_top_5`); its own checks (`own_11`)
+failed on the flat budgets, as release 1.0's had, which the trims of 1.1
+close. Release 1.1 was built from the release build by running the top's
+ECO stage and every step after it again at 2084e7b, which is what a clean
+build of 2084e7b runs on the same inputs; no clean build of 2084e7b
+itself has been run.
 
 ## Targets and results
 
 The RTL was frozen at commit 2a15b34, with one later change, the
 eligibility partition's table write guard of commit a495201 (design review
-item P2). Figures come from the release build: the whole sign-off runs
-`so_slice_11`, `so_elig_17` and `so_top_13` (release bars `rel_slice_2`,
-`rel_elig_2`, `rel_top_3`, with the same figures), and the project's own
-checks on all three routed levels (`own_7`, with flat timing `flat_12` and
-the clock report of run a605381). Records are in `runs/`, sign-off figures
-in `runs/signoff.csv`. Timing is at the slow corner with the 5% derates
-(10% on the typical-only SRAM views) and 35 ps of setup uncertainty,
-unless marked fast. Figures that pass through an SRAM or partition view
-are estimates.
+item P2). Figures come from release 1.1: the partitions' whole sign-off
+runs `so_slice_11` and `so_elig_17` (release bars `rel_slice_2`,
+`rel_elig_2`, and again from the clean build), the top's whole run
+`so_top_14` (release bars `rel_top_6`, with the same figures), and the
+project's own checks on all three routed levels (`own_10`, with flat
+timing `flat_15` and the clock report of run 22ea386). Records are in
+`runs/`, sign-off figures in `runs/signoff.csv`. Timing is at the slow
+corner with the 5% derates (10% on the typical-only SRAM views) and 35 ps
+of setup uncertainty, unless marked fast. Figures that pass through an
+SRAM or partition view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 900 MHz | slack of at least 0 | slice +20.8 ps; eligibility +5.2 ps; top +14.1 ps; flat +5.2 ps | so_slice_11, so_elig_17, so_top_13, flat_12 |
-| Hold at SS and FF | slack of at least 0 | slice +4.6 ps (fast); eligibility +8.5 ps (fast); top +8.3 ps (fast), +18.7 ps (slow); flat +4.9 ps (fast) | so_slice_11, so_elig_17, so_top_13, flat_12 |
-| Flat timing, all levels | slack of at least 0 in func and shift, slow and fast | slack met in both modes at both corners; budgets: three partition pins early (below), u_slice3 `rel_length[2]` holds 24.0 ps outside (slow), u_slice0 `rel_length[2]` 20.0 ps (fast, just over), against 20 ps (missed) | flat_12 |
-| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | register means from `clk` 455.2 to 465.3 ps (eligibility 456.6); skew at sign-off 53.6 ps (slice, over) and 26.7 ps | clock report of a605381, so_slice_11, so_elig_17 |
-| Partition pins from the top | 245 ps, within 10 ps | 233.3 to 243.7 ps, 10.4 ps apart (missed) | clock report of a605381 |
-| Top registers from `clk` | 477 ps within 20 ps | 424.1 to 488.0 ps, mean 461.5 ps (missed) | clock report of a605381 |
-| Insertion from `clk` | at most 595 ps | 502.6 ps, 527.7 ps with derates | clock report of a605381 |
-| Flat skew | at most 100 ps without derates | 82.6 ps, 128.7 ps with derates (fast 58.0 and 86.3 ps) | clock report of a605381 |
-| Clock slew at sinks | at most 60 ps (sign-off, typical corner) | slice 43.1 ps; top 39.7 ps | so_slice_11, so_top_13 |
-| Hold buffers | at most 10% of cell area | slice 3.95%, eligibility 1.66%, top 4.98% | clock report of a605381 |
-| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.8%, top 0.5% | own_7 |
-| Utilization (routed) | at most 54% slice, 52% eligibility | slice 53.7%, eligibility 51.3% | own_7 |
-| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,894, 14,726 and 88,250 um2 | so_slice_11, so_elig_17, so_top_13 |
-| Top channels and outline | at most 12 um, 2:1 | widest 12.000 um (u_elig to the west edge), 11.904 um between partitions, 2.000 | own_7 |
-| Routing | M1-M6 partitions, M1-M7 top | 0 router markers, drc and lvs pass on every level | so_slice_11, so_elig_17, so_top_13 |
-| Static IR drop | 1% partition, 2% top | slice 0.64%, eligibility 0.59%, top 1.58% VDD and 1.91% VSS | so_slice_11, so_elig_17, so_top_13 |
-| Scan chains | at most 400 flops | 93 chains on the block (slice 20, eligibility 6), longest 380; all 34,367 flops on a chain, each chain shifted on the routed netlists | own_7 |
-| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_11, so_elig_17, so_top_13 |
-| Release latency | at most 6 cycles | 6 | so_slice_11, so_elig_17, so_top_13 |
-| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_11, so_elig_17, so_top_13 |
+| Setup at 900 MHz | slack of at least 0 | slice +20.8 ps; eligibility +5.2 ps; top +27.5 ps; flat +5.2 ps | so_slice_11, so_elig_17, so_top_14, flat_15 |
+| Hold at SS and FF | slack of at least 0 | slice +4.6 ps (fast); eligibility +8.5 ps (fast); top +8.4 ps (fast), +19.1 ps (slow); flat +5.6 ps (fast), +17.0 ps (slow) | so_slice_11, so_elig_17, so_top_14, flat_15 |
+| Flat timing, all levels | slack of at least 0 in func and shift, slow and fast; partition budgets | met in both modes at both corners; every partition budget met, the nearest u_slice3 `rel_length[2]` at -16.3 ps against -20 ps (slow) and u_elig's inputs at 21.7 ps against 20 ps (fast) | flat_15 |
+| Partition insertion | 232 ps, types within 10 ps, spread within 40 ps | register means from `clk` 471.8 to 473.0 ps; skew at sign-off 53.6 ps (slice, over) and 26.7 ps | clock report of 22ea386, so_slice_11, so_elig_17 |
+| Partition pins from the top | 245 ps, within 10 ps | 248.8 to 250.6 ps, 1.8 ps apart | clock report of 22ea386 |
+| Top registers from `clk` | 477 ps within 20 ps, inside the partitions' sink window | 436.1 to 488.0 ps, mean 461.8 ps (missed); the earliest 0.3 ps before the partitions' earliest sink, 436.4 ps (missed) | clock report of 22ea386 |
+| Insertion from `clk` | at most 595 ps | 510.3 ps, 535.8 ps with derates | clock report of 22ea386 |
+| Flat skew | at most 100 ps without derates | 74.2 ps, 121.5 ps with derates (fast 55.2 and 83.9 ps) | clock report of 22ea386 |
+| Clock slew at sinks | at most 60 ps (sign-off, typical corner) | slice 43.1 ps; top 39.7 ps | so_slice_11, so_top_14 |
+| Hold buffers | at most 10% of cell area | slice 3.95%, eligibility 1.66%, top 4.98% | clock report of 22ea386 |
+| SLVT | at most 32% of cells | slice 14.7%, eligibility 14.8%, top 0.5% | own_10 |
+| Utilization (routed) | at most 54% slice, 52% eligibility | slice 53.7%, eligibility 51.3% | own_10 |
+| Die area | slice 15,066, eligibility 14,979, top 89,553 um2 at most | 14,894, 14,726 and 88,250 um2 | so_slice_11, so_elig_17, so_top_14 |
+| Top channels and outline | at most 12 um, 2:1 | widest 12.000 um (u_elig to the west edge), 11.904 um between partitions, 2.000 | own_10 |
+| Routing | M1-M6 partitions, M1-M7 top | 0 router markers, drc and lvs pass on every level | so_slice_11, so_elig_17, so_top_14 |
+| Static IR drop | 1% partition, 2% top | slice 0.64%, eligibility 0.59%, top 1.58% VDD and 1.91% VSS | so_slice_11, so_elig_17, so_top_14 |
+| Scan chains | at most 400 flops | 93 chains on the block (slice 20, eligibility 6), longest 380; all 34,367 flops on a chain, each chain shifted on the routed netlists | own_10 |
+| Throughput | 1 descriptor a cycle; 1 insert and 1 extract every 2 cycles per slice | 1,000 descriptors, 500 inserts, 500 extracts per kcycle | so_slice_11, so_elig_17, so_top_14 |
+| Release latency | at most 6 cycles | 6 | so_slice_11, so_elig_17, so_top_14 |
+| Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_11, so_elig_17, so_top_14 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
 ## Closed and open
@@ -80,56 +95,50 @@ link through two forced maintenance slots; constraints by level and mode
 with the clock budgets (design review item P3); synthesis to GDS of every
 level from a clean checkout, with an equivalence gate before every
 detailed route and an ECO stage after it; SIGNOFF PASS on all three
-levels of the release build, whole and with the release bars, with
-`signoff/pending` empty; flat setup and hold across the hierarchy in func
-and shift at the slow and fast corners; the clock report's insertion,
-skew and hold buffers; the project's scan, target and four-state checks
-on the release build's routed block; the hand-off views of all three
-levels from the release build, committed under `handoff/` and shown equal
-to that build by the sign-off command's rebuilt check; CI (.ci/run with
+levels, whole and with the release bars, with `signoff/pending` empty;
+the project's own checks on every item: flat timing and every partition
+budget across the hierarchy in func and shift at the slow and fast
+corners, the clock report's insertion, skew, partition pins and hold
+buffers, scan shift, targets and the four-state reset run; the hand-off
+views of all three levels, committed under `handoff/` and shown equal to
+the build by the sign-off command's rebuilt check; a clean-checkout
+`make signoff` of release 1.0 equal to its release build; CI (.ci/run with
 HOME unset) on a clean clone of the last commit.
 
 Open:
 
-- Release provenance: the release build began as a clean checkout of
-  41b7a7a in an empty build folder, and its top was built again from
-  global route on at a605381; no single uninterrupted clean-checkout
-  `make signoff` at the release commit has been run (it takes about four
-  hours).
-- The build does not repeat exactly: the slice's detailed placement
-  (`optimize_mirroring`) gave one flip-flop another orientation on the
-  same input, and every later stage of the slice and the top moved with it.
-  Six repeats of that step alone on one input gave equal results, so the
-  trigger is unknown. A new clean build may therefore make another slice
-  layout, whose views would then differ from the committed ones. A second
-  clean build (run `clean_build_2`, not ended when this was written) was
-  byte-equal to the release build in the eligibility partition up to its
-  views and in the slice up to global route.
-- Partition pins: the top's tree places them by estimates, and the routed
-  pins came 233.3 to 243.7 ps (10.4 ps apart) against 245 ± 10 ps, three
-  of them up to 1.7 ps early of the window; the fifth pass had 241.3 to
-  250.2 ps. Against the tree stage's estimates the east slices' pins came
-  within 1.0 ps and the three pins on the west leg 14.1 to 18.1 ps early:
-  the trunk's common crossing buffer is 12.2 ps faster routed than
-  estimated, which the east leg's buffer, 7.8 ps slower, mostly cancels
-  (run `west_probe`, run record "Top: scan input hold, repaired before the
-  route", section 7). The top's own registers span 424.1 to 488.0 ps against
-  477 ± 20 ps. Flat budgets: u_slice3 `rel_length[2]` holds 24.0 ps
-  outside (slow) and u_slice0 `rel_length[2]` 20.0 ps (fast, just over)
-  against 20 ps. On the fifth pass the top's skid registers ended on
-  leaves 10 to 13 ps after the tree stage's target, which the tree stage's
-  leaf balance would have to move.
-- Slice skew at sign-off 53.6 ps against the 40 ps spread inside a
-  partition; closing it needs a new slice layout, and the top after it.
-- The ECO stage cannot keep a routed top's wires: its detailed route
-  assigns and routes every net again. On the release build's first top it
-  held 504 M1 and M2 spacing violations through whole iterations, with no
-  repair at all as well. Every one of the 504 involves a clock net (by its
-  name), and the clock nets read there carry the tree's non-default rules;
-  whether those rules cause them is not tested (run `eco_diag`). The repair of that
-  top's hold miss was therefore moved before the route (run record "Top:
-  scan input hold, repaired before the route"), and the ECO of the
-  released top had nothing to repair.
+- The top's own registers span 436.1 to 488.0 ps against 477 ± 20 ps, and
+  those behind the spine's two clock gate taps come 0.3 ps before the
+  partitions' earliest sink (436.4 ps). The trunk's first stages run 14 ps
+  faster routed than the tree stage estimates, which moves every top sink
+  early; a tap's registers spread up to 50 ps, which no swap on the tap
+  narrows; and lifting the gate taps took u_slice3's `rel_length[2]` to
+  -23.9 ps of hold outside against -20 ps (run `trim_eco_2`). The tree
+  stage's leaf balance would have to move them (run record "Top: clock
+  trims by Vt after the route", section 6).
+- The partitions' registers reach 510.3 ps, past the 502 ps that the pin
+  and insertion budgets allow together, because the slice's skew at
+  sign-off is 53.6 ps against the 40 ps spread inside a partition;
+  closing it needs a new slice layout, and the top after it.
+- The trims correct the tree stage's estimates after the route: the
+  estimates themselves are unchanged (the port stage's net reads 22.2 fF
+  at global route and 15.1 fF extracted, and the spine's east leg half
+  the wire delay that it has routed), so each new route needs the trims
+  again.
+- The build does not always repeat: in an earlier build the slice's
+  detailed placement (`optimize_mirroring`) gave one flip-flop another
+  orientation on the same input, and the trigger is unknown. The second
+  clean build (run `clean_build_2`) was equal to the release build file by
+  file.
+- The ECO stage cannot keep a routed top's wires when it adds cells: its
+  detailed route assigns and routes every net again, and on the release
+  build's first top it held 504 M1 and M2 spacing violations, every one
+  of them involving a clock net, whose non-default rules are not tested
+  as the cause (run `eco_diag`). The clock trims swap Vt only and need no
+  route.
+- In the top's Liberty views the generator gives a minimum clock tree
+  path above the maximum (418.3 against 233.2 ps, rising, slow); not
+  looked into.
 - Two mutants of the draw with seed 2 (a stage clock gate enabled in every
   cycle, PARAM reads in idle slots) change no output, so no bench at the
   ports catches them; they are within the bars (run record "Bench:
