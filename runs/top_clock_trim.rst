@@ -223,7 +223,61 @@ ECO stage and every step after it ran again at 2084e7b; every earlier
 stage stood current by content, so a clean build of 2084e7b runs the same
 stages on the same inputs.
 
-7 Open
+7 Report excerpts
+=================
+
+The ECO stage's log of run trim_eco_3 (``5_4_eco.log``, lines that begin
+with ``eco:``; long lines wrapped):
+
+::
+
+    eco: before   slow setup 15.0 hold 18.8  fast setup 199.9 hold 9.0  fast hold 9.0 slew 0
+        capacitance 0 (scan_en free)
+    eco: u_elig    pin 229.2 ps to 244.0 ps (fast 153.8 ps), aim 245.0 ps, RVT on
+        u_elig_clock_driver3565, clock_pad_261
+    eco: u_slice0  pin 228.6 ps to 245.1 ps (fast 146.2 ps), aim 245.0 ps, RVT on clock_pad_262,
+        clock_pad_257
+    eco: u_slice1  pin 238.1 ps to 245.0 ps (fast 149.9 ps), aim 245.0 ps, RVT on
+        u_slice1_clock_driver3567
+    eco: u_slice2  pin 228.0 ps to 244.7 ps (fast 145.1 ps), aim 245.0 ps, RVT on clock_pad_264,
+        clock_pad_259
+    eco: u_slice3  pin 238.2 ps to 245.1 ps (fast 150.1 ps), aim 245.0 ps, RVT on
+        u_slice3_clock_driver3569
+    eco: 8 partition clock buffers swapped to RVT
+    eco: pins     slow setup 15.0 hold 18.7  fast setup 199.9 hold 9.0  fast hold 9.0 slew 0
+        capacitance 0 (scan_en free)
+    eco: clock_tap_west_0           20 registers, earliest 433.2 ps to 447.2 ps, aim 446.0 ps, RVT
+        on clock_tap_west_0, clock_pad_80
+    eco: clock_tap_west_2           20 registers, earliest 431.7 ps to 446.2 ps, aim 446.0 ps, RVT
+        on clock_pad_81
+    eco: clock_tap_west_3           21 registers, earliest 434.4 ps to 449.5 ps, aim 446.0 ps, RVT
+        on clock_pad_82
+    eco: partitions' earliest sink 441.0 ps, 4 tap buffers swapped to RVT
+    eco: trimmed  slow setup 28.2 hold 18.9  fast setup 201.4 hold 9.2  fast hold 9.2 slew 0
+        capacitance 0 (scan_en free)
+    eco: nothing to repair
+
+The flat check of run own_10 (``flat_timing_func_slow.log`` and
+``flat_timing_func_fast.log``), the two rows nearest a budget; columns:
+clock pin, mean register, input max and min, output max and min from the
+mean, ports, untimed:
+
+::
+
+    flat: func/slow    u_slice3     246.3    482.2     489.4     97.5     387.2    -16.3    137       0
+    flat: func/fast    u_elig       153.9    293.4     251.0     21.7     351.6      0.4    232       0
+    own-checks: PASS
+
+The verdict lines of the top's sign-off runs:
+
+::
+
+    so_top_14   SIGNOFF PASS ats_top: 31 passed; not applicable: frozen, antenna, faults
+    rel_top_6   SIGNOFF PASS ats_top: 31 passed; not applicable: frozen, antenna, faults
+    so_top_15   SIGNOFF PASS ats_top: 31 passed; not applicable: frozen, antenna, faults
+    rel_top_5   SIGNOFF PASS ats_top: 31 passed; not applicable: frozen, antenna, faults
+
+8 Open
 ======
 
 * The top's own registers (436.1 to 488.0 ps) stay outside the

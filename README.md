@@ -60,6 +60,14 @@ corner with the 5% derates (10% on the typical-only SRAM views) and 35 ps
 of setup uncertainty, unless marked fast. Figures that pass through an
 SRAM or partition view are estimates.
 
+Commits of the runs in the table: `so_slice_11` and `so_elig_17` ran at
+7c276d8, `rel_slice_2` and `rel_elig_2` at 20c4c90 (the partitions'
+layouts have not changed since); `so_top_14`, `own_10`, `flat_15` and
+the clock report of run 22ea386 at 22ea386, on the top built by the flow
+of 2084e7b (`trim_eco_3`); `rel_top_6` at 86262a9; the clean build's runs
+at 0216e60; `synth_1` is recorded at cfbca68 and `sorter_levels_trial` at
+f605b1e.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at 900 MHz | slack of at least 0 | slice +20.8 ps; eligibility +5.2 ps; top +27.5 ps; flat +5.2 ps | so_slice_11, so_elig_17, so_top_14, flat_15 |
@@ -115,7 +123,7 @@ Open:
   narrows; and lifting the gate taps took u_slice3's `rel_length[2]` to
   -23.9 ps of hold outside against -20 ps (run `trim_eco_2`). The tree
   stage's leaf balance would have to move them (run record "Top: clock
-  trims by Vt after the route", section 6).
+  trims by Vt after the route", section 8).
 - The partitions' registers reach 510.3 ps, past the 502 ps that the pin
   and insertion budgets allow together, because the slice's skew at
   sign-off is 53.6 ps against the 40 ps spread inside a partition;
