@@ -49,13 +49,16 @@ ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl \
 # constraints, so that a checkout that only adds the committed views or
 # documents rebuilds them with the same header.
 # A partition's views name the last commit of the sources, the shared and
-# own flow and the constraints that it is built from; the top's, of all.
+# own flow and the constraints that it is built from; the top's, of every
+# level's flow as well. Scripts that build no view, and documents, are left
+# out, so that a commit of those alone leaves a clean build's views equal
+# to the committed ones.
 HANDOFF_SOURCES           = rtl sram constraints designs flow/common scripts/run_stage.sh scripts/synth.sh \
 	scripts/scan_chains.py scripts/views.sh scripts/write_netlist.tcl scripts/handoff_views.sh \
 	scripts/handoff_sdc.tcl scripts/handoff_header.sh
 ats_slice_HANDOFF_SOURCES = $(HANDOFF_SOURCES) flow/ats_slice
 ats_elig_HANDOFF_SOURCES  = $(HANDOFF_SOURCES) flow/ats_elig
-ats_top_HANDOFF_SOURCES   = $(HANDOFF_SOURCES) flow scripts
+ats_top_HANDOFF_SOURCES   = $(HANDOFF_SOURCES) flow scripts/handoff_flat.tcl
 HANDOFF_COMMIT = $(shell git log -1 --format=%h -- $($(1)_HANDOFF_SOURCES))
 HANDOFF_NAMED  = $(or $(HANDOFF_RUN),$(call HANDOFF_COMMIT,$(1))) $(call HANDOFF_COMMIT,$(1))
 HANDOFF_STAGE  = HANDOFF_RUN="$(firstword $(call HANDOFF_NAMED,$(1)))" \
