@@ -227,3 +227,10 @@ release-top:
 # README picture, reduced from the routed top's picture
 readme-image: final-image-top
 	magick $(BUILD)/ats_top/ats_top_routed.png -resize 800x -colors 32 PNG8:doc/images/ats_top_routed.png
+
+# Specification pictures, reduced from the routed partitions' pictures. Each
+# fits a 600 px square, since u_elig stands 2.7 times as high as it is wide.
+.PHONY: partition-images
+partition-images: images-slice images-elig
+	magick $(BUILD)/ats_slice/images/11_final.png -resize 600x600 -colors 32 PNG8:doc/images/ats_slice_routed.png
+	magick $(BUILD)/ats_elig/images/11_final.png -resize 600x600 -colors 32 PNG8:doc/images/ats_elig_routed.png

@@ -12,18 +12,22 @@ interface, and no target was relaxed.
 1 Findings
 ==========
 
-The status of each finding is that of the current RTL and of the runs named
-in its row.
+The status of each finding is that of release 1.1 and of the runs named in
+its row.
 
 Each finding is listed below with its failing case, its severity, its fix and
 the test or run that covers it. Sections are those of the Kalij-ATS
 specification. Bench runs are named by their ``+test`` value, and their checks
 by the task of ``tb/ats_tb.sv`` that makes them. Every bench run passed on the
-current RTL in the partitions' sign-off runs so_slice_5 and so_elig_12, which
-also simulate every run on each partition's synthesized and routed netlist
-(route_6). The top's third layout has reached global route (top_grt_7), where
-gate-level simulation of every run passed (so_top_gs_grt7). Its detailed
-route has not finished, so the top has no sign-off run yet.
+RTL of release 1.1 in the whole sign-off runs of its build (so_slice_11,
+so_elig_17, so_top_14), which also simulate every run on each level's
+synthesized and routed netlist. All three levels give SIGNOFF PASS there and
+with the release bars (rel_slice_2, rel_elig_2, rel_top_6), and the project's
+own checks pass on every item on the same layouts (own_10, with flat timing
+flat_15 and the clock report of run 22ea386). A clean build of commit
+0216e60, before the top's clock trims (clean_build_2), was equal to the
+release build file by file up to the top's routed database and gave
+SIGNOFF PASS again (so_slice_12, so_elig_18, so_top_15).
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +47,11 @@ route has not finished, so the top has no sign-off run yet.
      - high
      - A channel along the south edge of u_elig joins the west region to
        the rest (section 5.1).
-     - global route top_grt_7 and detailed route top_route_7 of the top's third
-       layout, and the target check (``make target-check``, item channels)
-     - passes. Global route without overflow, south channel 11.712 um
-       (top_grt_7); the released top routed with 0 markers (top_route_11),
-       the target check passes with the widest channel at 12.000 um
-       (own_10), and the top gives SIGNOFF PASS (so_top_14).
+     - global and detailed route of the top, and the target check
+       (``make target-check``, item channels)
+     - passes. The released top routed with 0 markers (top_route_11) and
+       passes the routing and drc checks of so_top_14. The south
+       channel is 11.712 um and the widest channel 12.000 um (own_10).
    * - R2
      - The release path took seven cycles: the port register, a
        distribution stage, the slice input, the next slot, the slice
@@ -62,8 +65,8 @@ route has not finished, so the top has no sign-off run yet.
      - workload, whose probes put an insert at the root in the slot ahead of
        the compare. ``frame_appears`` fails any measured latency over 6 cycles,
        and the top's goal sets ``release_latency_cycles`` at most 6.
-     - passes on the RTL, worst 6 cycles (so_slice_5, so_elig_12). The goal is
-       judged in the top sign-off run, which is open.
+     - passes. Worst 6 cycles on the RTL, every run passes on the routed
+       netlists, and the top's goal is met at 6 (so_top_14, rel_top_6).
    * - R3
      - The single-port leaves were read and written at one edge. With the
        leaf written one cycle after the stage of level 8, operation A
@@ -76,7 +79,8 @@ route has not finished, so the top has no sign-off run yet.
        order at one extract every two cycles, and occupancy, which fills port 2
        to 1,020 entries at one insert every two cycles and meets releases with
        back-to-back inserts at 1,020 to 1,023
-     - passes on the RTL (so_slice_5, so_elig_12)
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14)
    * - R4
      - Stored times aged past the 2^32 ns wrap. A group time of 1,000 ns
        followed 3 s later by a frame at 3,000,001,000 ns reads (G + 1) - a
@@ -92,11 +96,13 @@ route has not finished, so the top has no sign-off run yet.
        carried by maintenance waits, and then a link kept busy for 133,000
        words through two forced maintenance slots, in which BUCKET 2 to 5
        stand 3 s stale and only the forced slots can raise them
-     - passes on the RTL (bench of run bench_wrap_busy). With the forced slot
-       removed, or moved one word early, in a scratch copy of the RTL, the
-       read of BUCKET 3 after the first forced slot fails. Forced slots visit
-       BUCKET 3 and 4 only, so group words, the pointer's wrap from 1,151 to
-       0 and the full 83.9 ms sweep (75.5 million cycles) are not simulated.
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14). With the forced slot removed, or moved one
+       word early, in a scratch copy of the RTL, the read of BUCKET 3 after
+       the first forced slot fails (bench_wrap_busy). Open: forced slots
+       visit BUCKET 3 and 4 only, so group words, the pointer's wrap from
+       1,151 to 0 and the full 83.9 ms sweep (75.5 million cycles) are not
+       simulated.
    * - R5
      - Configuration accesses to state words were not in link order. A write
        of BUCKET[7] followed by a descriptor of scheduler 7 let the
@@ -107,7 +113,8 @@ route has not finished, so the top has no sign-off run yet.
        and reads take their data after forwarding (section 2.2).
      - config_meet, with writes and reads of PARAM, BUCKET and group words 0 to
        5 words before and after a descriptor of the same scheduler or group
-     - passes on the RTL (so_slice_5, so_elig_12)
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14)
    * - R6
      - The eligibility regfile row had no pin channels. Nine regfiles of
        8.36 um took 75.24 um of an 80 um edge, and their pins, all on one
@@ -116,13 +123,14 @@ route has not finished, so the top has no sign-off run yet.
      - The parameter banks stand in a column along the west edge and the
        regfiles in two columns along the east edge, facing a pin channel
        between them (section 5.2).
-     - eligibility layout route_7 and its sign-off run so_elig_14, and the
-       floorplan check (``scripts/floorplan_check.tcl``, items macro-pins and
-       pin-side) on its final database (run fp_elig_7)
-     - routed with 0 markers, SIGNOFF PASS (so_elig_14). fp_elig_7 passes
-       every item: 13 macros, none with a blocked pin edge, and 246 signal
-       pins, none off the spine edge. CI runs the floorplan check on the
-       slice only.
+     - the eligibility layout and its sign-off run, and the floorplan check
+       (``scripts/floorplan_check.tcl``, items macro-pins and pin-side) on
+       its final database (run fp_elig_7)
+     - passes. Routed with 0 markers, SIGNOFF PASS (so_elig_17, rel_elig_2).
+       fp_elig_7 passes every item on the fourth layout (route_7), which
+       the release build repeated bit for bit: 13 macros, none with a
+       blocked pin edge, and 246 signal pins, none off the spine edge. CI
+       runs the floorplan check on the slice only.
    * - R7
      - ``scan_en`` was registered and scanned. In shift its port register
        loads chain data, and the first 0 drops every scan enable for one
@@ -134,9 +142,9 @@ route has not finished, so the top has no sign-off run yet.
        (section 1.2).
      - scan check (``make scan-check``, ``scripts/scan_check.sh`` with
        ``tb/ats_scan_tb.sv``) through every chain of each level's netlist
-     - passes on route_6 of both partitions, 20 and 6 chains (own_3). The flat
-       top last passed on the first layout, 93 chains (own_1). Top sign-off run
-       open.
+     - passes on the routed netlists (own_10): 20 chains in the slice, 6 in
+       u_elig and 93 in the flat top, the longest 380 flops, all 34,367
+       flops on a chain, every chain shifted at 10 ns.
    * - R8
      - The slice outline was too small. About 7,200 flops at 0.36 um2 take
        2,592 um2 of the 2,990 um2 that 0.13 um2 a cell allowed, so the
@@ -147,8 +155,9 @@ route has not finished, so the top has no sign-off run yet.
        after the first synthesis (section 5.1).
      - first synthesis counts (synth_1), and the utilization item of the target
        check (``make target-check``) on each routed partition
-     - 51.4% for u_elig, and 54.2% for the slice, over its 54% (own_3 on
-       route_6). The next outlines are derived in section 5.1.
+     - passes. 53.7% for the slice and 51.3% for u_elig (own_10). The die
+       areas, 14,894, 14,726 and 88,250 um2, lie within their goals
+       (so_slice_11, so_elig_17, so_top_14).
    * - R9
      - The clock budgets left out the 5% clock derates. Sinks at 402.5 ps
        and 477.5 ps, both within the old segments, become 382 ps and 501 ps
@@ -160,13 +169,18 @@ route has not finished, so the top has no sign-off run yet.
        the slice SRAM path budget restated as 715 ps (section 6).
      - clock report (``make clock-report``) and flat timing
        (``make flat-timing``) on the routed levels
-     - passes in part on the released layouts (clock report of run 22ea386,
-       flat_15): flat skew 74.2 ps, 121.5 ps derated, reported side by side;
-       partition types within 10 ps (register means 471.8 to 473.0 ps);
-       partition pins 1.8 ps apart. Missed: the spread inside the slice,
-       53.6 ps against 40 ps (so_slice_11), and the top's registers, 436.1
-       to 488.0 ps against 477 ± 20 ps. The first layout failed flat skew at
-       114.0 ps (own_1).
+     - open. Met on the released layouts (clock report of run 22ea386,
+       flat_15): flat skew 74.2 ps, 121.5 ps derated, reported side by
+       side, partition types within 10 ps (register means 471.8 to 473.0
+       ps) and partition pins 1.8 ps apart. Missed: the spread inside the
+       slice, 53.6 ps in the sign-off skew (so_slice_11) and 72.7 ps in
+       the clock report (u_slice0, 436.8 to 509.5 ps), against 40 ps,
+       and the top's registers, 436.1 to 488.0 ps in the clock report
+       against 467 to 487 ps. u_elig's spread is 26.7 ps in the sign-off skew
+       but 46.6 ps in the clock report (453.3 to 499.9 ps). A new slice
+       layout, and the tree stage's leaf balance at the top, would have to
+       close them (run record "Top: clock trims by Vt after the route",
+       section 8).
    * - R10
      - The bucket-empty rewrite ignored the 1 ns group rule. With two
        schedulers of one group at 1 ns per byte, a burst duration of
@@ -179,7 +193,8 @@ route has not finished, so the top has no sign-off run yet.
      - group_sched, whose first case is this one with the bucket-empty word
        read back, checked by the scoreboard against model vectors of
        consecutive descriptors of one group
-     - passes on the RTL (so_slice_5, so_elig_12)
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14)
    * - R11
      - Shift mode wrote the tables. The scanned registers that drive the
        SRAM enables toggle in every shift cycle, so scan overwrote
@@ -189,10 +204,8 @@ route has not finished, so the top has no sign-off run yet.
        (section 1.2).
      - shift, which writes every table word, shifts, resets and reads every
        word back
-     - passes on the RTL and in gate-level simulation of route_6 of both
-       partitions (so_slice_5, so_elig_12) and of top_grt_7 (so_top_gs_grt7),
-       and in the gate-level simulation of the released netlists of all
-       three levels (so_slice_11, so_elig_17, so_top_14).
+     - passes on the RTL and in gate-level simulation of the routed
+       netlists of all three levels (so_slice_11, so_elig_17, so_top_14)
    * - S1
      - Registering ``relN_ready`` at its pin breaks the valid/ready
        handshake. The output register then acts on the ready of the cycle
@@ -204,7 +217,8 @@ route has not finished, so the top has no sign-off run yet.
      - ready_low, with channels held low and random. ``watch_channel`` fails a
        frame dropped or changed while ready is 0, and ``frame_appears`` a frame
        shown again.
-     - passes on the RTL (so_slice_5, so_elig_12)
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14)
    * - S2
      - A root copied for release in the cycle in which an insert replaces it
        is sent twice, and the new root is lost. The copied entry sifts down
@@ -216,7 +230,8 @@ route has not finished, so the top has no sign-off run yet.
      - ready_low, whose two sweeps make the release copy meet an earlier due
        insert's root write in every slice and slot phase. A frame sent twice or
        a lost root fails the run.
-     - passes on the RTL (so_slice_5, so_elig_12)
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14)
    * - S3
      - Changing a group's maximum residence time overwrote its live group
        time, because one table code wrote the whole group word. The next
@@ -227,7 +242,8 @@ route has not finished, so the top has no sign-off run yet.
      - config_meet, whose limit change while the group carries traffic reads
        the group time back and then shapes the partner scheduler's frame from
        it
-     - passes on the RTL (so_slice_5, so_elig_12)
+     - passes on the RTL and on the routed netlists (so_slice_11,
+       so_elig_17, so_top_14)
 
 2 Found in the first full pass
 ==============================
@@ -253,9 +269,10 @@ bench could not show.
      - high
      - The select is written as AND-OR, which has no mux for the sharing pass
        to move (section 10).
-     - slice setup after placement (place_4) and on the routed layout route_6
-       (sign-off slack of so_slice_5)
-     - fixed, +74.0 ps placed (place_4) and +7.4 ps routed (so_slice_5)
+     - slice setup after placement (place_4) and at sign-off of the routed
+       slice
+     - fixed. +74.0 ps placed (place_4), +7.4 ps on the third layout
+       (so_slice_5) and +20.8 ps on the released slice (so_slice_11)
    * - P2
      - On the routed eligibility netlist the shift run reads back table words
        changed. When ``scan_en`` falls, the registers that drive the table
@@ -273,10 +290,9 @@ bench could not show.
        the chains, would have broken full scan.
      - ``shift`` in gate-level simulation (sign-off gatesim) of each final
        netlist
-     - passes on route_6 of u_elig (so_elig_12), on top_grt_7
-       (so_top_gs_grt7) and on the released netlists of all three levels
-       (so_slice_11, so_elig_17, so_top_14), and fails on the netlist without
-       the gate (so_probe_r2).
+     - passes on the routed netlists of all three levels (so_slice_11,
+       so_elig_17, so_top_14), and fails on the netlist without the gate
+       (so_probe_r2).
    * - P3
      - Flat timing across the levels puts the partitions' clock pins at
        281.5 to 304.1 ps from ``clk`` at the slow corner, where each
@@ -296,6 +312,8 @@ bench could not show.
        ps apart (clock report of run 22ea386), once its ECO stage has
        trimmed them by Vt (run record "Top: clock trims by Vt after the
        route"), and flat timing meets every partition budget (flat_15).
+       The tree stage's estimates are unchanged, so every new route of the
+       top needs the trims again.
    * - P4
      - The slice's smallest SRAMs (6.08 um wide) met only one or two of the
        partition grid's M5 straps, 5.4 um apart, and static IR drop reached
@@ -303,7 +321,7 @@ bench could not show.
      - high
      - the SRAM grid has M5 straps of its own at 1.08 um
      - sign-off ``ir`` of the slice
-     - passes, 0.63% on VDD (so_slice_5)
+     - passes, 0.64% on VDD and 0.58% on VSS (so_slice_11)
 
 3 Checked and found sound
 =========================

@@ -394,7 +394,7 @@ ats_top    420.12 x 210.06     spine 11.34 um, east region 10.208 um
 =========  ==================  ======================================
 
 The fourth layout (run ``route_7``) is built on these outlines. Their die
-areas, 14,894, 14,725 and 88,250 um2, lie within the goals of 15,066, 14,979
+areas, 14,894, 14,726 and 88,250 um2, lie within the goals of 15,066, 14,979
 and 89,553 um2. The routed slice holds 5,218 um2 of cells and measures 53.7%
 by the project's own check, and the eligibility partition 51.3%. The top
 places u_elig with an 11.712 um south channel, and its east region is
@@ -446,6 +446,35 @@ of that edge. At the top, ``ing_`` enters along the west region and ``rel``
 leaves along the east region. ``clk``, ``rst_n`` and ``tod`` enter at the north
 end of the channel between the slice columns, and ``dsc_``, ``rsp_`` and
 ``scan_`` leave at the south ends of the channels.
+
+5.3 Routed layouts
+------------------
+
+The routed levels of release 1.1 are shown below, reduced from the flow's
+pictures by ``make readme-image`` and ``make partition-images``.
+
+.. figure:: images/ats_top_routed.png
+   :alt: routed top level
+
+   The routed top of release 1.1 (run trim_eco_3, signed off in
+   so_top_14), with u_elig at the west above the south channel, the four
+   slices around the spine, and the top's cells in the west and east
+   regions, the spine and the channels.
+
+.. figure:: images/ats_slice_routed.png
+   :alt: routed sorter slice
+
+   The routed slice of the release 1.1 build (signed off in so_slice_11),
+   with its pins on the south edge, which faces the spine, and its four
+   SRAM pairs along the north edge.
+
+.. figure:: images/ats_elig_routed.png
+   :alt: routed eligibility partition
+
+   The routed eligibility partition of the release 1.1 build (signed off
+   in so_elig_17), with the parameter banks along the west edge, the
+   regfiles in two columns along the east edge and the pins on the east
+   edge.
 
 6 Clock tree
 ============

@@ -18,32 +18,11 @@ the spine and the channels.
 
 **Status: release 1.1, signed off at commit 86262a9.** The sign-off
 command gives SIGNOFF PASS on all three levels, in whole runs and with the
-release bars (`so_slice_11`, `so_elig_17`, `so_top_14`; `rel_slice_2`,
-`rel_elig_2`, `rel_top_6`), and `signoff/pending` is empty. The project's
-own checks pass on every item (`own_10`): flat timing across the
-hierarchy in both modes at both corners with every partition budget met,
-the clock report's insertion, skew and partition pins, scan shift,
-targets and the four-state reset run. The top's own registers still miss
-their clock window (below).
-
-Release 1.1 is release 1.0 (commit 20c4c90) with the top's clock trimmed
-after the route. The top's ECO stage brings each partition clock pin to
-the partitions' 245 ps by LVT-to-RVT swaps on the pin's own branch, and
-lifts the top's early register taps the same way (commits 20937df to
-2084e7b, run record "Top: clock trims by Vt after the route"); no wire
-changes. Provenance: a `make -j2 signoff` from a clean checkout of
-0216e60 into an empty build folder (run `clean_build_2`, stopped once by
-hand and resumed with the same command, every finished stage kept by
-content) made every level's results equal to the release build's, file
-by file up to the top's routed database (`scripts/compare_builds.py`,
-dates left out), and gave SIGNOFF PASS whole and with the release bars
-on all three levels (`so_slice_12`, `so_elig_18`, `so_top_15`;
-`rel_slice_3`, `rel_elig_3`, `rel_top_5`); its own checks (`own_11`)
-failed on the flat budgets, as release 1.0's had, which the trims of 1.1
-close. Release 1.1 was built from the release build by running the top's
-ECO stage and every step after it again at 2084e7b, which is what a clean
-build of 2084e7b runs on the same inputs; no clean build of 2084e7b
-itself has been run.
+release bars, `signoff/pending` is empty, and the project's own checks pass
+on every item. The top's own registers still miss their clock window
+(below). How releases 1.0 and 1.1 were built, and at which commit each run
+ran, is set out in the run record "Release provenance: builds, runs and
+commits".
 
 ## Targets and results
 
@@ -59,14 +38,6 @@ timing `flat_15` and the clock report of run 22ea386). Records are in
 corner with the 5% derates (10% on the typical-only SRAM views) and 35 ps
 of setup uncertainty, unless marked fast. Figures that pass through an
 SRAM or partition view are estimates.
-
-Commits of the runs in the table: `so_slice_11` and `so_elig_17` ran at
-7c276d8, `rel_slice_2` and `rel_elig_2` at 20c4c90 (the partitions'
-layouts have not changed since); `so_top_14`, `own_10`, `flat_15` and
-the clock report of run 22ea386 at 22ea386, on the top built by the flow
-of 2084e7b (`trim_eco_3`); `rel_top_6` at 86262a9; the clean build's runs
-at 0216e60; `synth_1` is recorded at cfbca68 and `sorter_levels_trial` at
-f605b1e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -94,66 +65,59 @@ f605b1e.
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review,
-whose every case names the run or check that covers it; the reference
-model and its vectors; the full RTL, frozen, with one later change for a
-failing test (design review item P2); the testbench with twelve runs, run
-in CI, among them a directed admission case at a full port and a busy
-link through two forced maintenance slots; constraints by level and mode
-with the clock budgets (design review item P3); synthesis to GDS of every
-level from a clean checkout, with an equivalence gate before every
-detailed route and an ECO stage after it; SIGNOFF PASS on all three
-levels, whole and with the release bars, with `signoff/pending` empty;
-the project's own checks on every item: flat timing and every partition
-budget across the hierarchy in func and shift at the slow and fast
-corners, the clock report's insertion, skew, partition pins and hold
-buffers, scan shift, targets and the four-state reset run; the hand-off
-views of all three levels, committed under `handoff/` and shown equal to
-the build by the sign-off command's rebuilt check; a clean-checkout
-`make signoff` of release 1.0 equal to its release build; CI (.ci/run with
-HOME unset) on a clean clone of the last commit.
+Closed:
+
+- the specification, interface, integration notes and design review, whose
+  every case names the run or check that covers it
+- the reference model and its vectors
+- the full RTL, frozen, with one later change for a failing test (design
+  review item P2)
+- the testbench with twelve runs, run in CI, among them a directed admission
+  case at a full port and a busy link through two forced maintenance slots
+- constraints by level and mode with the clock budgets (design review item P3)
+- synthesis to GDS of every level from a clean checkout, with an equivalence
+  gate before every detailed route and an ECO stage after it
+- SIGNOFF PASS on all three levels, whole and with the release bars, with
+  `signoff/pending` empty
+- the project's own checks on every item: flat timing and every partition
+  budget across the hierarchy in func and shift at the slow and fast
+  corners, the clock report's insertion, skew, partition pins and hold
+  buffers, scan shift, targets and the four-state reset run
+- the hand-off views of all three levels, committed under `handoff/` and
+  shown equal to the build by the sign-off command's rebuilt check
+- a clean-checkout `make signoff` of release 1.0 equal to its release build
+- CI (.ci/run with HOME unset) on a clean clone of the last commit
 
 Open:
 
-- The top's own registers span 436.1 to 488.0 ps against 477 ± 20 ps, and
-  those behind the spine's two clock gate taps come 0.3 ps before the
-  partitions' earliest sink (436.4 ps). The trunk's first stages run 14 ps
-  faster routed than the tree stage estimates, which moves every top sink
-  early; a tap's registers spread up to 50 ps, which no swap on the tap
-  narrows; and lifting the gate taps took u_slice3's `rel_length[2]` to
-  -23.9 ps of hold outside against -20 ps (run `trim_eco_2`). The tree
-  stage's leaf balance would have to move them (run record "Top: clock
-  trims by Vt after the route", section 8).
+- The top's own registers span 436.1 to 488.0 ps against the 467 to 487 ps
+  of the clock budget, and those behind the spine's two clock gate taps come
+  0.3 ps before the partitions' earliest sink (436.4 ps). The tree stage's
+  leaf balance would have to move them (run record "Top: clock trims by Vt
+  after the route", section 8).
 - The partitions' registers reach 510.3 ps, past the 502 ps that the pin
-  and insertion budgets allow together, because the slice's skew at
-  sign-off is 53.6 ps against the 40 ps spread inside a partition;
-  closing it needs a new slice layout, and the top after it.
-- The trims correct the tree stage's estimates after the route: the
-  estimates themselves are unchanged (the port stage's net reads 22.2 fF
-  at global route and 15.1 fF extracted, and the spine's east leg half
-  the wire delay that it has routed), so each new route needs the trims
-  again.
-- The build does not always repeat: in an earlier build the slice's
-  detailed placement (`optimize_mirroring`) gave one flip-flop another
-  orientation on the same input, and the trigger is unknown. The second
-  clean build (run `clean_build_2`) was equal to the release build file by
-  file.
-- The ECO stage cannot keep a routed top's wires when it adds cells: its
-  detailed route assigns and routes every net again, and on the release
-  build's first top it held 504 M1 and M2 spacing violations, every one
-  of them involving a clock net, whose non-default rules are not tested
-  as the cause (run `eco_diag`). The clock trims swap Vt only and need no
+  and insertion budgets allow together, because the slice's clock spreads
+  53.6 ps at sign-off (72.7 ps in the clock report) against the 40 ps
+  inside a partition. Closing it needs a new slice layout, and the top
+  after it.
+- The trims correct the tree stage's estimates after the route, not the
+  estimates, so each new route needs them again.
+- The build does not always repeat. The slice's detailed placement once
+  gave one flip-flop another orientation on the same input, with an unknown
+  trigger (run record "Release build: a clean checkout to sign-off",
+  section 2). The second clean build was equal to the release build file
+  by file.
+- The ECO stage reroutes the whole top when it adds cells. On the release
+  build's first top that route held 504 M1 and M2 spacing violations, all
+  on clock nets (run `eco_diag`). The clock trims swap Vt only and need no
   route.
-- In the top's Liberty views the generator gives a minimum clock tree
-  path above the maximum (418.3 against 233.2 ps, rising, slow); not
-  looked into.
-- Two mutants of the draw with seed 2 (a stage clock gate enabled in every
-  cycle, PARAM reads in idle slots) change no output, so no bench at the
-  ports catches them; they are within the bars (run record "Bench:
+- In the top's Liberty views the minimum clock tree path lies above the
+  maximum (418.3 against 233.2 ps, rising, slow). This was not looked into.
+- Two mutants of the draw with seed 2 change no output, so no bench at the
+  ports catches them. They are within the bars (run record "Bench:
   admission at a full port, mutant survivors").
-- Forced maintenance slots visit BUCKET 3 and 4 only in the bench, so the
-  pointer's wrap and the full 83.9 ms sweep of design review item R4 are
-  not simulated (75.5 million cycles).
+- The maintenance pointer's wrap and the full 83.9 ms sweep of design
+  review item R4 are not simulated.
 
 ## Documents
 
@@ -185,9 +149,9 @@ synthesis of every level, the slice through global placement with its
 constraint, supply, macro, floorplan and scan checks, and an early sign-off
 run of every level.
 
-Stages of every level are make targets that rerun only when the content
-of their inputs, or the thread count that the make files pin, changed
-(6 for the partitions, 8 for the top, `TOP_THREADS`): `place-slice`,
+Stages of every level are make targets that rerun only when the content of
+their inputs, or the thread count that the make files pin, changed (6 for
+the partitions, 8 for the top, `TOP_THREADS`). They are `place-slice`,
 `cts-slice`, `route-slice`, `final-slice` (GDS and extracted timing) and
 `views-slice` (LEF, netlist, SPEF, SDC and Liberty for each corner, one
 corner a session), the same for `elig`, and `place-top`, `cts-top`,
@@ -195,16 +159,22 @@ corner a session), the same for `elig`, and `place-top`, `cts-top`,
 Detailed routing of a level starts only after the sign-off command's equiv
 check has passed on its global-routed netlist (`equiv-slice`,
 `equiv-elig`, `equiv-top`). The top reads the partitions' views, so it is
-made after them. `make signoff` builds every level from a clean checkout to
-GDS and its views, runs the sign-off command whole on each (the partitions'
-runs beside the top's build, `PARTITION_SIGNOFF_JOBS` jobs each, the top's
-with `SIGNOFF_JOBS`), and then the project's own checks (`make own-checks`:
+made after them.
+
+`make signoff` builds every level from a clean checkout to GDS and its
+views, runs the sign-off command whole on each (the partitions' runs
+beside the top's build, `PARTITION_SIGNOFF_JOBS` jobs each, the top's with
+`SIGNOFF_JOBS`), and then the project's own checks (`make own-checks`:
 scan shift simulation, flat timing and the clock report across the levels,
 targets, and the four-state reset check, which `make xprop` also runs
 alone). After it, `make release` runs the sign-off command with the
-release bars on each level. The rebuilt check compares the committed
-hand-off views with the build, so a level whose layout changed gets its
-views committed again (`make clock-report handoff-commit`, then a commit)
-before its sign-off run. A clean build took 3 hours 42 minutes at 15
-cores; a whole run takes 25 to 100 minutes, by level and jobs (the top's
-drc alone took 84 minutes at 5 jobs in `so_top_13`).
+release bars on each level.
+
+The rebuilt check compares the committed hand-off views with the build, so
+a level whose layout changed gets its views committed again (`make
+clock-report handoff-commit`, then a commit) before its sign-off run.
+`make readme-image` and `make partition-images` reduce the routed pictures
+of the top and the partitions into `doc/images/`. A clean build took 3
+hours 42 minutes at 15 cores; a whole run takes 25 to 100 minutes, by
+level and jobs (the top's drc alone took 84 minutes at 5 jobs in
+`so_top_13`).
