@@ -286,7 +286,8 @@ if {[catch {repair_timing -hold -hold_margin 8} message]} {
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-optimize_mirroring
+source [file dirname $::env(TOP_FLOW)]/common/mirror.tcl
+mirror_cells
 detailed_placement
 check_placement -verbose
 

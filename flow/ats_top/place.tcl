@@ -205,7 +205,8 @@ write_db $build/3_2_repair.odb
 
 # ------------------------------------------------------------ detailed placement
 detailed_placement
-optimize_mirroring
+source [file dirname $::env(TOP_FLOW)]/common/mirror.tcl
+mirror_cells
 
 # Legalization and mirroring stretch a few nets past their slew limit
 repair_rules

@@ -93,7 +93,7 @@ $(eval $(call top_stage,2_2_grid,top-2_1_floorplan,$(TOP_BUILD)/2_1_floorplan.st
 $(eval $(call top_stage,2_3_pins,top-2_2_grid,$(TOP_BUILD)/2_2_grid.stamp,pins))
 $(eval $(call top_stage,2_4_taps,top-2_3_pins,$(TOP_BUILD)/2_3_pins.stamp,taps))
 $(eval $(call top_stage,2_5_scan,top-2_4_taps,$(TOP_BUILD)/2_4_taps.stamp,scan))
-$(eval $(call top_stage,3_3_detail_place,top-2_5_scan,$(TOP_BUILD)/2_5_scan.stamp,place,$(TOP_SDC)))
+$(eval $(call top_stage,3_3_detail_place,top-2_5_scan,$(TOP_BUILD)/2_5_scan.stamp,place,$(TOP_SDC) $(CURDIR)/flow/common/mirror.tcl))
 
 # ------------------------------------------------------------ reports
 top-timing-%: top-3_3_detail_place
@@ -111,7 +111,7 @@ image-top: top-3_3_detail_place
 # ------------------------------------------------------------ clock tree and routing
 # Detailed routing starts only on a netlist that the sign-off command's
 # equivalence check proves equal to synthesis (scan_en at 0).
-$(eval $(call top_stage,4_2_cts_repair,top-3_3_detail_place,$(TOP_BUILD)/3_3_detail_place.stamp,cts,$(TOP_SDC) $(wildcard $(TOP_FLOW)/clock_*.tcl)))
+$(eval $(call top_stage,4_2_cts_repair,top-3_3_detail_place,$(TOP_BUILD)/3_3_detail_place.stamp,cts,$(TOP_SDC) $(wildcard $(TOP_FLOW)/clock_*.tcl) $(CURDIR)/flow/common/mirror.tcl))
 $(eval $(call top_stage,5_2_repair,top-4_2_cts_repair,$(TOP_BUILD)/4_2_cts_repair.stamp,grt,$(TOP_SDC)))
 
 equiv-top: top-5_2_repair

@@ -496,7 +496,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_hold
 detailed_placement
-optimize_mirroring
+source flow/common/mirror.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 

@@ -33,7 +33,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
-optimize_mirroring
+source flow/common/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # Buffers added by repair need their supplies
