@@ -78,7 +78,7 @@ global-place-$(2): scan-$(2)
 
 place-$(2): global-place-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/7_detail_place.stamp $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/logs/7_detail_place.log \
-	  $(BUILD)/$(1)/6_global_place.stamp $(COMMON_TCL) $(call stage_script,$(1),detail_place) $$($(1)_SDC) -- \
+	  $(BUILD)/$(1)/6_global_place.stamp $(COMMON_TCL) $(call stage_script,$(1),detail_place) flow/common/mirror.tcl $$($(1)_SDC) -- \
 	  $$($(1)_ENV) $(OPENROAD) -no_init -exit $(call stage_script,$(1),detail_place)
 	@$(RUN_STAGE) $(BUILD)/$(1)/7_timing.stamp $(BUILD)/$(1)/reports/7_detail_place_timing.rpt $(BUILD)/$(1)/logs/7_timing.log \
 	  $(BUILD)/$(1)/7_detail_place.stamp $(COMMON_TCL) flow/common/report_timing.tcl $$($(1)_SDC) -- \
@@ -87,7 +87,7 @@ place-$(2): global-place-$(2)
 
 cts-$(2): place-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/8_cts.stamp $(BUILD)/$(1)/8_cts.odb $(BUILD)/$(1)/logs/8_cts.log \
-	  $(BUILD)/$(1)/7_detail_place.stamp $(COMMON_TCL) flow/common/cts.tcl flow/common/scan_reorder.tcl $$($(1)_SDC) -- \
+	  $(BUILD)/$(1)/7_detail_place.stamp $(COMMON_TCL) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/mirror.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/cts.tcl
 
 global-route-$(2): cts-$(2)
@@ -111,7 +111,7 @@ route-$(2): global-route-$(2) equiv-$(2)
 # with extracted parasitics; a layout that meets timing passes unchanged.
 eco-$(2): route-$(2)
 	@$(RUN_STAGE) $(BUILD)/$(1)/10_eco.stamp $(BUILD)/$(1)/10_eco.odb $(BUILD)/$(1)/logs/10_eco.log \
-	  $(BUILD)/$(1)/10_detail_route.stamp $(COMMON_TCL) flow/common/eco.tcl $$($(1)_SDC) -- \
+	  $(BUILD)/$(1)/10_detail_route.stamp $(COMMON_TCL) flow/common/eco.tcl flow/common/clock_trim.tcl $$($(1)_SDC) -- \
 	  $$($(1)_CLOCKED_ENV) $(OPENROAD) -no_init -exit flow/common/eco.tcl
 	@grep -h "^eco:" $(BUILD)/$(1)/logs/10_eco.log
 

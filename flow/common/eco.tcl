@@ -36,6 +36,16 @@ proc eco_report {label} {
 }
 eco_report before
 
+# ------------------------------------------------------------------ clock trim
+# The tree stage balances its branches on estimated wires, and the routed
+# slice came out with 54 ps between its earliest and latest sink, where
+# the tree stage had 35. Branches are trimmed here on extracted parasitics
+# by Vt swaps on their own cells, which change no wire.
+source /opt/signoff/sdc.tcl
+source flow/common/clock_trim.tcl
+set trims [trim_clock_branches 200]
+eco_report trimmed
+
 # ------------------------------------------------------------------ decision
 # A routed layout that meets timing with margin goes on unchanged.
 set setup_margin 2.0
@@ -49,7 +59,11 @@ incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 if {$misses == 0} {
   puts "eco: nothing to repair"
-  file copy -force $build_dir/10_detail_route.odb $build_dir/10_eco.odb
+  if {$trims > 0} {
+    save_stage 10_eco
+  } else {
+    file copy -force $build_dir/10_detail_route.odb $build_dir/10_eco.odb
+  }
   exit
 }
 
