@@ -126,6 +126,7 @@ class Run:
         self.counts = {"words": 0, "inserts": 0, "discards": 0, "reads": 0,
                        "releases": 0, "lost": 0}
         self.sources = {}
+        self.recent = set()
 
     # helpers
     def comment(self, text):
@@ -183,6 +184,7 @@ class Run:
         self.lines.append(Record(OP_WAIT, low=cycles))
         if cycles >= SETTLE_WAIT and self.tod_step == 0:
             self.settled = True
+            self.recent.clear()
             if not any(self.due(record.value)
                        for handle, record in self.pending.items()
                        if handle not in self.parked):
@@ -213,6 +215,7 @@ class Run:
                     self.parked.add(entry.handle)
         self.retire_queue.clear()
         self.settled = True
+        self.recent.clear()
         self.quiet = self.tod_step == 0 or not self.pending
 
     def reset(self, cycles=0, shift=None):
@@ -228,6 +231,34 @@ class Run:
             self.counts["lost"] += 1
         self.parked.clear()
         self.quiet = True
+
+    def reset_busy(self, cycles=0):
+        # Reset with words still in flight. Frames held or on their way are
+        # lost, and a table write still in the pipeline may or may not be
+        # made, so every word that those words change counts as unwritten.
+        # The values the model gave them are returned for writing again.
+        assert self.tod_step == 0
+        self.count_extracts()
+        self.lines.append(Record(OP_RESET, low=cycles))
+        for entry in self.model.reset():
+            record = self.pending.pop(entry.handle)
+            assert not self.due(record.value)
+            record.release = False
+            self.counts["lost"] += 1
+        self.parked.clear()
+        state = self.model.state
+        words = {TABLE_PARAM: state.param, TABLE_BUCKET: state.bucket,
+                 TABLE_GROUP_TIME: state.group_time,
+                 TABLE_GROUP_LIMIT: state.group_limit}
+        cut = {}
+        for table, address in sorted(self.recent):
+            cut[(table, address)] = words[table][address]
+            words[table][address] = None
+        self.recent.clear()
+        self.retire_queue.clear()
+        self.settled = True
+        self.quiet = True
+        return cut
 
     def end(self):
         self.drain(final=True)
@@ -250,6 +281,10 @@ class Run:
     def write(self, table, address, data, half=0, stale=False):
         self.model.apply(Command(0, table, half, address, data).word())
         self.send(Command(0, table, half, address, data).word(), EXPECT_NONE)
+        if table in (TABLE_PARAM, TABLE_BUCKET) or \
+                (table in (TABLE_GROUP_TIME, TABLE_GROUP_LIMIT)
+                 and address < m.GROUPS):
+            self.recent.add((table, address))
         if table == TABLE_BUCKET:
             index = address
         elif table == TABLE_GROUP_TIME and address < m.GROUPS:
@@ -316,6 +351,8 @@ class Run:
             group = Param.from_word(
                 self.model.state.param[scheduler]).group
             self.check_fresh([scheduler, m.SCHEDULERS + group])
+            self.recent.add((TABLE_BUCKET, scheduler))
+            self.recent.add((TABLE_GROUP_TIME, group))
             if self.retire_after is not None:
                 assert self.ready_all_high
                 if signed(outcome.value - self.tod_value, 32) <= 0:
@@ -594,6 +631,9 @@ def run_group_sched():
                 "K<0", "K=0", "K>0"):
         assert run.sources.get(key, 0) > 0, key
 
+    slow_schedulers(run, 40, 30000)
+    carried_group_offsets(run, 60, 32000)
+
     run.comment("release as tod passes")
     run.tod(8000, 4)
     run.drain()
@@ -601,6 +641,67 @@ def run_group_sched():
     run.registers()
     run.end()
     return run
+
+
+def slow_schedulers(run, first, arrival):
+    # Rates from 15.625 Mbit/s (rate_inv 2^21, 512 ns per byte) down to the
+    # slowest that the field holds, each with the largest frame that a burst
+    # below 2^29 ns covers. One scheduler of each pair starts from an old
+    # bucket, so that E_ns is the arrival, and the other from a bucket that
+    # puts its scheduler time 300 ns past the arrival.
+    rng = run.rng
+    one = m.FRACTION_ONE
+    rates = ((1 << 21, LENGTH_MAX), (800 * one, LENGTH_MAX),
+             (1600 * one, LENGTH_MAX), (8000 * one, LENGTH_MAX),
+             (rng.randrange(1 << 21, 1 << 26), 4000), ((1 << 28) - 1, 8191))
+    lengths = (1518, 8, 9000, 1000, 3000, 777)
+
+    run.comment("schedulers below 15.6 Mbit/s, rate_inv at 2^21 and above")
+    for index, (rate_inv, largest) in enumerate(rates):
+        burst = -(-rate_inv * largest // one)
+        assert burst < 1 << m.BURST_BITS
+        for late in (0, 1):
+            scheduler = first + 2 * index + late
+            group = scheduler
+            length = min(lengths[(2 * index + late) % len(lengths)], largest)
+            term = length * rate_inv
+            run.group(group, arrival - 1000, 100000)
+            run.param(scheduler, rate_inv, burst, group)
+            if late:
+                bucket = q(arrival + 300, fraction(rng)) - term
+            else:
+                bucket = q(arrival - 2000, fraction(rng)) - term
+            run.write(TABLE_BUCKET, scheduler, bucket & m.FTIME_MASK)
+            outcome = run.frame(scheduler, scheduler % 4, length, arrival)
+            assert outcome.value == arrival + (301 if late else 0)
+            run.read_both(TABLE_BUCKET, scheduler)
+            run.read(TABLE_GROUP_TIME, group)
+            arrival += 100
+
+
+def carried_group_offsets(run, first, arrival):
+    # In these rate and length pairs, the carry-save form of the length term
+    # less (1 ns - 1 unit) carries out of fraction bits 2 to 5 and across
+    # bits 6 to 9. The scheduler time is set 1 to 1,023 units past the group
+    # bound, so E_ns is the bound plus 1 ns only if that carry is right.
+    pairs = ((1280, 11803, 1), (5632, 2238, 512), (1280, 6171, 1023),
+             (2071, 9049, 300), (512, 5218, 700))
+
+    run.comment("scheduler time just past the group bound, length terms "
+                "that carry across fraction bits 6 to 9")
+    for index, (rate_inv, length, delta) in enumerate(pairs):
+        scheduler = first + index
+        group = scheduler
+        bound = arrival + 20
+        run.group(group, bound - 1, 100000)
+        run.param(scheduler, rate_inv, covering_burst(rate_inv), group)
+        run.write(TABLE_BUCKET, scheduler,
+                  (q(bound) + delta - length * rate_inv) & m.FTIME_MASK)
+        outcome = run.frame(scheduler, index % 4, length, arrival)
+        assert outcome.value == bound + 1
+        run.read(TABLE_GROUP_TIME, group)
+        run.read_both(TABLE_BUCKET, scheduler)
+        arrival += 50
 
 
 # -----------------------------------------------------------------------------
@@ -792,6 +893,36 @@ def run_config_meet():
         gap(count, arrival)
         second = run.frame(scheduler + 32, 1, 1000, arrival)
         assert first.value == second.value
+
+    # Groups 58 and 122 differ only in bit 6, so a forwarding compare that
+    # lost that bit would take one for the other.
+    run.comment("limit writes meeting accesses of a group that differs "
+                "only in bit 6, 0 to 5 words apart")
+    near, far = 58, 122
+    scheduler = 900
+    arrival = base + 20000 * instance[0] + 5000
+    run.group(near, arrival - 5000, 100000)
+    run.group(far, arrival - 5000, 100000)
+    run.scheduler(scheduler, 0x1800, 4000, far, q(arrival - 1000))
+    for count in range(6):
+        run.write(TABLE_GROUP_LIMIT, far, 2000 + count)
+        gap(count, arrival)
+        run.read(TABLE_GROUP_LIMIT, far)
+        run.write(TABLE_GROUP_LIMIT, near, 3000 + count)
+        gap(count, arrival)
+        run.read(TABLE_GROUP_LIMIT, far)
+
+        run.write(TABLE_GROUP_TIME, far, arrival + 499)
+        run.write(TABLE_GROUP_LIMIT, far, 300)
+        gap(count, arrival)
+        assert run.frame(scheduler, count % 4, 1000, arrival).kind == "discard"
+        run.write(TABLE_GROUP_LIMIT, far, 100000)
+        run.write(TABLE_GROUP_LIMIT, near, 300)
+        gap(count, arrival)
+        assert run.frame(scheduler, count % 4, 1000, arrival).kind == "insert"
+        arrival += 1000
+    run.read(TABLE_GROUP_LIMIT, near)
+    run.read(TABLE_GROUP_TIME, far)
 
     run.comment("release everything, then registers and ignored writes")
     run.tod(base + 20000 * instance[0] + 100000)
@@ -1415,6 +1546,47 @@ def run_reset():
     run.drain()
     run.wait(32)
     run.registers()
+
+    # Schedulers 0 to 6 of the list sit in groups 0 to 6, whose limits hold
+    # every backlog of this part (group 7 has a limit of 50 ns).
+    run.comment("port 3 filled to 1,020 entries, then descriptors, writes "
+                "and reads cut by a reset of the minimum length")
+    run.drain()
+    arrival = base + 400000
+    for index in range(1020):
+        run.frame(schedulers[index % 7], 3, frame_length(rng),
+                  arrival + index)
+
+    # The fill runs at one insert every two cycles and backs up the link.
+    # The wait lets it drain, so that the words below follow one per cycle
+    # and are spread over the ingress FIFO and the pipeline at the reset.
+    run.wait(64)
+    run.frame(schedulers[0], 3, 64, arrival + 2000)
+    run.write(TABLE_BUCKET, schedulers[1], q(base + 290000, fraction(rng)))
+    run.frame(schedulers[2], 3, 1518, arrival + 2001)
+    run.write(TABLE_GROUP_TIME, 3, base + 290000)
+    run.frame(schedulers[4], 3, 64, arrival + 2002)
+    run.write(TABLE_GROUP_LIMIT, 5, 150000)
+    assert run.frame(schedulers[6], 3, 64, arrival + 2003).kind == "discard"
+    run.param(schedulers[5], 256, 100000, 5)
+    run.read(TABLE_BUCKET, schedulers[6])
+    run.frame(schedulers[3], 1, 1000, arrival + 2004)
+    run.read(TABLE_GROUP_LIMIT, 5)
+    cut = run.reset_busy()
+
+    run.comment("words cut by the reset written again, then port 3 filled "
+                "from an empty count to 1,023 and four more")
+    for (table, address), value in cut.items():
+        run.write(table, address, value)
+    arrival = base + 500000
+    kinds = []
+    for index in range(m.HEAP_ENTRIES + 4):
+        outcome = run.frame(schedulers[index % 7], 3, frame_length(rng),
+                            arrival + index)
+        kinds.append(outcome.kind)
+    assert kinds == ["insert"] * m.HEAP_ENTRIES + ["discard"] * 4
+    run.wait(SETTLE_WAIT)
+    run.registers()
     run.end()
     return run
 
@@ -1554,6 +1726,36 @@ def run_random():
             run.registers()
             elapsed += 1000
     run.ready(0xF)
+    run.drain()
+    run.wait(32)
+    run.registers()
+
+    # Inserts steer left while the left subtree has room, so the 69th entry
+    # lands in node 2 of level 5 and the 450th in node 7 of level 4. Every
+    # time here has bit 30 set and every handle bit 13, so each entry that
+    # passes through a node word carries both.
+    run.comment("port 0 holding 600 entries with time bit 30 and handle "
+                "bit 13 set, then drained in order")
+    start = base + 3_000_000
+    count = 600
+    run.tod(start)
+    for group in range(16, 32):
+        run.group(group, start - 100000, LIMIT_MAX)
+    for index, scheduler in enumerate(schedulers[:16]):
+        run.scheduler(scheduler, 0, 1000, 16 + index, q(start - 100000))
+    run.next_handle = max(run.next_handle, 1 << 13)
+    times = rng.sample(range(start + 1000, start + 1000 + 3 * count, 3),
+                       count)
+    for member in range(16):
+        times[member::16] = sorted(times[member::16])
+    for index, time in enumerate(times):
+        outcome = run.frame(schedulers[index % 16], 0, frame_length(rng),
+                            time)
+        assert outcome.kind == "insert" and outcome.value == time
+        assert time >> 30 & 1 and run.next_handle - 1 >> 13 & 1
+    run.wait(SETTLE_WAIT)
+    run.registers()
+    run.tod(max(times) + 100)
     run.drain()
     run.wait(32)
     run.registers()
