@@ -26,19 +26,26 @@ ats_top_HANDOFF_STAGE   = 6_final
 # the top was built on.
 ats_slice_HANDOFF_ENV     = $(ats_slice_ENV)
 ats_slice_HANDOFF_CLOCKED = $(ats_slice_CLOCKED_ENV)
-ats_slice_HANDOFF_INPUTS  = $(COMMON_TCL) flow/common/views.tcl scripts/views.sh $(ats_slice_SDC)
+ats_slice_HANDOFF_INPUTS  = $(COMMON_TCL) flow/common/views.tcl scripts/views.sh scripts/check_views.tcl $(ats_slice_SDC)
 
 ats_elig_HANDOFF_ENV      = $(ats_elig_ENV)
 ats_elig_HANDOFF_CLOCKED  = $(ats_elig_CLOCKED_ENV)
-ats_elig_HANDOFF_INPUTS   = $(COMMON_TCL) flow/common/views.tcl scripts/views.sh $(ats_elig_SDC)
+ats_elig_HANDOFF_INPUTS   = $(COMMON_TCL) flow/common/views.tcl scripts/views.sh scripts/check_views.tcl $(ats_elig_SDC)
 
 HANDOFF_BLOCK_LIBS        = $(foreach level,ats_slice ats_elig,$(foreach corner,slow typical fast, \
 	$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
 ats_top_HANDOFF_ENV       = env TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) \
 	TOP_BLOCK_LIBS="$(HANDOFF_DIR)/ats_slice/ats_slice_slow.lib $(HANDOFF_DIR)/ats_elig/ats_elig_slow.lib"
 ats_top_HANDOFF_CLOCKED   = $(ats_top_HANDOFF_ENV)
-ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl \
+ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl scripts/check_views.tcl \
 	constraints/ats_top_func.sdc constraints/ats_top_shift.sdc $(HANDOFF_BLOCK_LIBS)
+
+# ------------------------------------------------------------------ clock tree paths
+# Each timing model's clock tree paths must match the insertion that its
+# views session measured, and the top's also the clock report (make
+# clock-report) of the same build, within 5 ps. The check runs on every
+# make handoff, and a missing report fails it.
+ats_top_HANDOFF_REFERENCE = --report $(CLOCK_REPORT)
 
 # ------------------------------------------------------------------ run and commit
 # Every LEF, Liberty, SDC and Verilog view starts with a comment that names
@@ -55,7 +62,7 @@ ats_top_HANDOFF_INPUTS    = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/views.tcl \
 # to the committed ones.
 HANDOFF_SOURCES           = rtl sram constraints designs flow/common scripts/run_stage.sh scripts/synth.sh \
 	scripts/scan_chains.py scripts/views.sh scripts/write_netlist.tcl scripts/handoff_views.sh \
-	scripts/handoff_sdc.tcl scripts/handoff_header.sh
+	scripts/handoff_sdc.tcl scripts/handoff_header.sh scripts/check_views.tcl
 ats_slice_HANDOFF_SOURCES = $(HANDOFF_SOURCES) flow/ats_slice
 ats_elig_HANDOFF_SOURCES  = $(HANDOFF_SOURCES) flow/ats_elig
 ats_top_HANDOFF_SOURCES   = $(HANDOFF_SOURCES) flow scripts/handoff_flat.tcl
@@ -99,6 +106,9 @@ handoff-$(1):
 	  $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) $$(call HANDOFF_NAMES,$(1)) -- \
 	  $$($(1)_HANDOFF_ENV) scripts/handoff_views.sh views $(1) $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef \
 	    $$($(1)_HANDOFF_OUT) $$($(1)_HANDOFF_WORK)
+	@scripts/check_views.py $(1) $$($(1)_HANDOFF_OUT) --figures $$($(1)_HANDOFF_WORK)/views \
+	  $$($(1)_HANDOFF_REFERENCE) > $$($(1)_HANDOFF_WORK)/logs/views_check.log; status=$$$$?; \
+	  cat $$($(1)_HANDOFF_WORK)/logs/views_check.log; exit $$$$status
 	@$$(call HANDOFF_STAGE,$(1)) $$($(1)_HANDOFF_WORK)/constraints.stamp $$($(1)_HANDOFF_OUT)/$(1)_shift.sdc \
 	  $$($(1)_HANDOFF_WORK)/logs/constraints.log \
 	  $$($(1)_HANDOFF_DB).odb $$($(1)_HANDOFF_DB).spef $$($(1)_HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) $$(call HANDOFF_NAMES,$(1)) \

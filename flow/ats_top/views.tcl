@@ -38,4 +38,39 @@ if {$corner eq "slow"} {
   }
   file copy -force $build/6_final.spef $view_dir/ats_top.spef
 }
-write_timing_model -library_name ats_top_$corner -cell_name ats_top $view_dir/ats_top_$corner.lib
+set model $view_dir/ats_top_$corner.lib
+write_timing_model -library_name ats_top_$corner -cell_name ats_top $model
+
+# ------------------------------------------------------------ clock tree paths
+# write_timing_model picks the earliest and latest sink with a partition
+# model's own clock tree path added, but writes only the arrival at that
+# partition's pin. Both paths are written again from every register clock
+# pin and every partition pin plus its model's path, without derates.
+# The partitions' models are taken with an ideal slew at their clock pin,
+# which puts these figures up to 4 ps below the clock report's flat ones.
+source scripts/check_views.tcl
+set models {}
+foreach file $::env(TOP_BLOCK_LIBS) {
+  set file [string map [list _slow.lib _$corner.lib] $file]
+  regexp {([a-z_]+)_[a-z]+\.lib$} [file tail $file] -> cell
+  dict set models $cell [liberty_clock_tree_paths $file]
+}
+unset_timing_derate
+
+# The SDC's boundary driver goes back on clk and the arrivals count from
+# the cells on its net, as in the clock report, because the driver's slew
+# moves every sink by about 6 ps.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+set origins {}
+foreach edge {rise fall} {
+  set early Inf
+  set late  Inf
+  foreach pin [get_pins -of_objects [get_nets clk]] {
+    set early [expr {min($early, [arrival $pin min $edge])}]
+    set late  [expr {min($late, [arrival $pin max $edge])}]
+  }
+  dict set origins $edge [list $early $late]
+}
+set insertion [clock_insertion $origins $models]
+write_insertion $insertion $view_dir/ats_top_$corner.insertion
+set_liberty_clock_tree_paths $model $insertion

@@ -29,3 +29,16 @@ if {[file exists $spef]} {
   file copy -force $spef $view_dir/${level}_$corner.spef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+
+# ------------------------------------------------------------------ clock insertion
+# The model's clock tree paths count from the clk pin, without the source
+# latency and the derates of the SDC. The same figures, taken from every
+# register and SRAM clock pin, go beside the model for the views check.
+source scripts/check_views.tcl
+unset_timing_derate
+set_clock_latency -source 0 [get_clocks clk]
+set clock [get_clocks clk]
+set scale [expr {[get_property $clock period] / [$clock period]}]
+lassign [lmap edge [$clock waveform] {expr {$edge * $scale}}] rise_edge fall_edge
+set origins [dict create rise [list $rise_edge $rise_edge] fall [list $fall_edge $fall_edge]]
+write_insertion [clock_insertion $origins {}] $view_dir/${level}_$corner.insertion
