@@ -18,8 +18,9 @@ set max_hold_share 0.10
 set failures 0
 
 # Each partition is timed with this source latency from clk to its clock
-# pin, and may miss it by the tolerance
-set pin_tolerance 10.0
+# pin. "245 ps within 10 ps" is a window 10 ps wide, as the partition sink
+# window of 452 to 502 ps takes it, so a pin may miss it by 5 ps.
+set pin_tolerance 5.0
 set partition_sdc [open constraints/ats_partition.sdc]
 if {![regexp -line {^set top_clock_delay\s+([0-9.]+)} [read $partition_sdc] -> pin_latency]} {
   flat_fail "no top_clock_delay in constraints/ats_partition.sdc"
@@ -66,29 +67,57 @@ if {[llength $sinks] == 0} {
 # ------------------------------------------------------------------ insertion
 # Arrivals count from the clk port, after its boundary driver. OpenSTA gives
 # no arrival at a port, so the cells on the port's net stand in for it.
-proc rise_arrival {pin side} {
-  set value [get_property $pin arrival_${side}_rise]
+proc arrival {pin side edge} {
+  set value [get_property $pin arrival_${side}_$edge]
   if {![string is double -strict $value] || abs($value) > 1e6} {
     flat_fail "[get_full_name $pin] has no clock arrival"
   }
   return $value
 }
 
-proc measure {} {
+proc measure {{edge rise}} {
   global sinks partitions
   set origin_late  Inf
   set origin_early Inf
   foreach pin [get_pins -of_objects [get_nets clk]] {
-    set origin_late  [expr {min($origin_late, [rise_arrival $pin max])}]
-    set origin_early [expr {min($origin_early, [rise_arrival $pin min])}]
+    set origin_late  [expr {min($origin_late, [arrival $pin max $edge])}]
+    set origin_early [expr {min($origin_early, [arrival $pin min $edge])}]
   }
+
+  # Partition clock pins, from the leaf cells on the clock net inside.
+  # They count from the clock edge, boundary driver included, because the
+  # partitions' source latency counts from that edge.
+  set pins {}
+  foreach {instance level} $partitions {
+    set late  Inf
+    set early Inf
+    foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+      set late  [expr {min($late, [arrival $pin max $edge])}]
+      set early [expr {min($early, [arrival $pin min $edge])}]
+    }
+    if {$late == Inf} {
+      flat_fail "no clock arrival at $instance/clk"
+    }
+    dict set pins $instance [list $early $late]
+  }
+
+  # Each sink's arrival from clk, and a partition's also from its own pin
   set groups {}
+  set inside {}
   foreach item $sinks {
     lassign $item pin group
-    set late  [expr {[rise_arrival $pin max] - $origin_late}]
-    set early [expr {[rise_arrival $pin min] - $origin_early}]
+    set late_arrival  [arrival $pin max $edge]
+    set early_arrival [arrival $pin min $edge]
+    set late  [expr {$late_arrival - $origin_late}]
+    set early [expr {$early_arrival - $origin_early}]
     dict lappend groups $group [list $early $late]
     dict lappend groups all [list $early $late]
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    if {[dict exists $pins $instance]} {
+      lassign [dict get $pins $instance] pin_early pin_late
+      dict lappend inside $instance [list [expr {$early_arrival - $pin_early}] [expr {$late_arrival - $pin_late}]]
+    }
   }
   set table {}
   dict for {group values} $groups {
@@ -103,30 +132,27 @@ proc measure {} {
     }
     dict set table $group [list $earliest [expr {$sum / [llength $values]}] $latest [llength $values]]
   }
-
-  # Partition clock pins, from the leaf cells on the clock net inside.
-  # They count from the clock edge, boundary driver included, because the
-  # partitions' source latency counts from that edge.
-  set pins {}
-  foreach {instance level} $partitions {
-    set late  Inf
-    set early Inf
-    foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
-      if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
-      set late  [expr {min($late, [rise_arrival $pin max])}]
-      set early [expr {min($early, [rise_arrival $pin min])}]
+  set spans {}
+  dict for {instance values} $inside {
+    set earliest Inf
+    set latest -Inf
+    foreach pair $values {
+      lassign $pair early late
+      set earliest [expr {min($earliest, $early)}]
+      set latest   [expr {max($latest, $late)}]
     }
-    if {$late == Inf} {
-      flat_fail "no clock arrival at $instance/clk"
-    }
-    dict set pins $instance [list $early $late]
+    dict set spans $instance [list $earliest $latest]
   }
-  return [dict create groups $table pins $pins origin [list $origin_early $origin_late]]
+  return [dict create groups $table pins $pins inside $spans origin [list $origin_early $origin_late]]
 }
 
 set derated [measure]
 unset_timing_derate
 set plain [measure]
+
+# The falling edge without derates, for the clock tree paths of the top's
+# timing views
+set falling [measure fall]
 
 set order [list u_elig u_slice0 u_slice1 u_slice2 u_slice3 {*}$sram_types "top registers" all]
 set report [open $out/clock_$corner.rpt w]
@@ -210,7 +236,7 @@ if {$corner eq "slow"} {
 set limits [dict create insertion $max_insertion skew $max_skew hold $max_hold_share \
   pin_latency $pin_latency pin_tolerance $pin_tolerance]
 set figures [dict create corner $corner inputs $inputs limits $limits \
-  plain $plain derated $derated hold $area]
+  plain $plain derated $derated falling $falling hold $area]
 set data [open $out/clock_$corner.data w]
 puts $data $figures
 close $data

@@ -196,6 +196,20 @@ foreach corner {slow fast} {
   append text "\n[table {Group Sinks Min Mean Max "Min derated" "Mean derated" "Max derated"} $rows]"
   incr number
 }
+append text "\n[heading "2.3 Both edges" -]\n"
+append text [paragraph "The earliest and latest sink of each clock edge, over all\
+  [thousands $sinks] sinks and without derates, are listed below in ps for run $run. The\
+  top's timing models give the same figures, taken with the partitions' models, as the min\
+  and max clock tree paths of ``clk``, and make handoff holds the two within 5 ps."]
+set rows {}
+foreach corner {slow fast} {
+  foreach side {plain falling} edge {Rise Fall} {
+    lassign [dict get $figures $corner $side groups all] low - high
+    lappend rows [list [string totitle $corner] $edge [ps $low] [ps $high]]
+  }
+}
+append text "\n[table {Corner Edge Min Max} $rows]"
+
 set top_mean [lindex [group slow derated "top registers"] 1]
 append text "\n[paragraph "The top's port budgets count from the mean arrival at its own registers,\
   [ps $top_mean] ps at the slow corner with derates in run $run."]"
@@ -230,6 +244,79 @@ foreach instance $partitions {
 }
 append text "\n[table {Partition Slow "Slow derated" Fast "Fast derated" "Slow less budget"} $rows]"
 
+# Budgets of the specification's clock tree table. Its windows count from
+# the clock edge, as the pins' source latency does, so the sink figures
+# here include the boundary driver.
+set inside_spread 40.0
+set type_spread   10.0
+set partition_window {452.0 502.0}
+set top_window       {467.0 487.0}
+set budget_misses {}
+
+proc window_met {range window} {
+  lassign $range low high
+  lassign $window earliest latest
+  return [expr {$low >= $earliest && $high <= $latest}]
+}
+
+append text "\n[paragraph "Each partition's tree is budgeted from its clock pin as well. The\
+  arrival at the pin must lie within [format %g [expr {$pin_latency - $pin_tolerance}]] to\
+  [format %g [expr {$pin_latency + $pin_tolerance}]] ps, the sinks inside must spread over at\
+  most [format %g $inside_spread] ps from the pin, the mean inside insertion of the two\
+  partition types must lie within [format %g $type_spread] ps of each other, and every\
+  partition sink must arrive [format %g [lindex $partition_window 0]] to\
+  [format %g [lindex $partition_window 1]] ps after the clock edge, the top's own registers\
+  [format %g [lindex $top_window 0]] to [format %g [lindex $top_window 1]] ps. The figures of\
+  run $run at the slow corner without derates are listed below in ps. A partition's sinks are\
+  its registers and SRAM clock pins. Inside figures count from the pin's arrival, and sink\
+  figures from the clock edge, the boundary driver included."]"
+set rows {}
+lassign [dict get $figures slow plain origin] origin_early origin_late
+set type_means {}
+foreach instance $partitions {
+  lassign [dict get $figures slow plain pins $instance] pin_early pin
+  lassign [dict get $figures slow plain inside $instance] inside_low inside_high
+  set inside_mean [expr {[lindex [group slow plain $instance] 1] + ($origin_early + $origin_late) / 2.0 -
+                         ($pin_early + $pin) / 2.0}]
+  dict lappend type_means [expr {$instance eq "u_elig" ? "ats_elig" : "ats_slice"}] $inside_mean
+  set spread [expr {$inside_high - $inside_low}]
+  set low  [expr {$pin_early + $inside_low}]
+  set high [expr {$pin + $inside_high}]
+  set pin_met    [expr {abs($pin - $pin_latency) <= $pin_tolerance}]
+  set spread_met [expr {$spread <= $inside_spread}]
+  set window_met [window_met [list $low $high] $partition_window]
+  foreach {met item} [list $pin_met "pin $instance [ps $pin] ps" $spread_met "spread $instance [ps $spread] ps" \
+                        $window_met "sinks $instance [ps $low] to [ps $high] ps"] {
+    if {!$met} {
+      lappend budget_misses $item
+    }
+  }
+  lappend rows [list "``$instance``" [ps $pin] "[ps $inside_low] to [ps $inside_high]" [ps $spread] \
+    [ps $inside_mean] "[ps $low] to [ps $high]" [result [expr {$pin_met && $spread_met && $window_met}]]]
+}
+lassign [group slow plain "top registers"] low - high
+set low  [expr {$low + $origin_early}]
+set high [expr {$high + $origin_late}]
+set top_met [window_met [list $low $high] $top_window]
+if {!$top_met} {
+  lappend budget_misses "top registers [ps $low] to [ps $high] ps"
+}
+lappend rows [list "Top registers" "" "" "" "" "[ps $low] to [ps $high]" [result $top_met]]
+append text "\n[table {Group Pin Inside Spread "Inside mean" Sinks Result} $rows]"
+
+set means {}
+foreach type {ats_elig ats_slice} {
+  set values [dict get $type_means $type]
+  lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set type_gap [expr {abs([lindex $means 0] - [lindex $means 1])}]
+if {$type_gap > $type_spread} {
+  lappend budget_misses "partition types' mean insertion [ps $type_gap] ps apart"
+}
+append text "\n[paragraph "The mean inside insertion is [ps [lindex $means 0]] ps for the\
+  eligibility partition and [ps [lindex $means 1]] ps for the slices, [ps $type_gap] ps apart\
+  ([result [expr {$type_gap <= $type_spread}]])."]"
+
 append text "\n[heading {5 Hold buffers} =]\n"
 append text [paragraph "Hold repair names its buffers ``hold<N>``. Their share of each level's\
   own standard cell area, SRAMs and partitions aside, is listed below for run $run. The\
@@ -249,3 +336,12 @@ fconfigure $file -encoding utf-8
 puts -nonewline $file $text
 close $file
 puts "clock: report of run $run in $report"
+
+# ------------------------------------------------------------------ budget verdicts
+foreach miss $budget_misses {
+  puts "clock: FAIL budget $miss"
+}
+if {[llength $budget_misses] > 0} {
+  exit 1
+}
+puts "clock: PASS budgets of the specification's clock tree table"
