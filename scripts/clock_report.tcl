@@ -115,8 +115,12 @@ proc measure {{edge rise}} {
     dict lappend groups all [list $early $late]
     set instance [lindex [split [get_full_name $pin] /] 0]
     if {[dict exists $pins $instance]} {
+      # Inside a partition each arrival is taken midway between early and
+      # late, as the sign-off skew takes it. Even without derates the two
+      # differ by up to 7 ps at a slice's extreme sinks.
       lassign [dict get $pins $instance] pin_early pin_late
-      dict lappend inside $instance [list [expr {$early_arrival - $pin_early}] [expr {$late_arrival - $pin_late}]]
+      set middle [expr {($early_arrival + $late_arrival - $pin_early - $pin_late) / 2.0}]
+      dict lappend inside $instance [list $middle $middle]
     }
   }
   set table {}

@@ -268,7 +268,7 @@ append text "\n[paragraph "Each partition's tree is budgeted from its clock pin 
   [format %g [lindex $partition_window 1]] ps after the clock edge, the top's own registers\
   [format %g [lindex $top_window 0]] to [format %g [lindex $top_window 1]] ps. The figures of\
   run $run at the slow corner without derates are listed below in ps. A partition's sinks are\
-  its registers and SRAM clock pins. Inside figures count from the pin's arrival, and sink\
+  its registers and SRAM clock pins. Inside figures count from the pin's arrival, each midway between early and late arrival as the sign-off skew takes them, and sink\
   figures from the clock edge, the boundary driver included."]"
 set rows {}
 lassign [dict get $figures slow plain origin] origin_early origin_late
