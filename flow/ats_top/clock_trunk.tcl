@@ -202,9 +202,48 @@ proc clock_tap_of {net taps} {
 }
 
 # ------------------------------------------------------------ routed offsets
-# Global-route less placement arrival (ps) of every leaf net and
-# partition pin, with a routed target from the latest of them
-proc routed_offsets {partitions insertions corner} {
+# Global route puts the trunk's west leg and the taps of the west strip up
+# to 47 ps later than they come out routed and extracted, and the east leg
+# a few ps earlier. Each leaf and partition pin is therefore corrected by
+# the error that the last routed top showed at its tap, gate tap or pin
+# (clock_corrections.tcl, made by clock_calibration.tcl).
+source [file join [file dirname [info script]] clock_corrections.tcl]
+
+# The region tap or gate tap above a net, or ""
+proc clock_point_of {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_(tap|gates)_} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Global-route error (ps) of a leaf net, from its tap and the registers below
+proc leaf_correction {name} {
+  set point [clock_point_of [[ord::get_db_block] findNet $name]]
+  if {![dict exists $::clock_corrections $point]} {
+    return 0.0
+  }
+  return [tcl::mathop::+ {*}[dict get $::clock_corrections $point]]
+}
+
+# Corrected global-route less placement arrival (ps) of every leaf net and
+# partition pin, with a routed target from the latest of them and the aim
+proc routed_offsets {partitions insertions corner aim} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 50
@@ -212,15 +251,19 @@ proc routed_offsets {partitions insertions corner} {
   set routed [clock_leaves $corner]
   set pins [dict create]
   foreach partition $partitions {
-    dict set pins $partition [clock_arrival $partition/clk $corner]
+    set correction 0.0
+    if {[dict exists $::clock_corrections $partition]} {
+      set correction [lindex [dict get $::clock_corrections $partition] 0]
+    }
+    dict set pins $partition [expr {[clock_arrival $partition/clk $corner] - $correction}]
   }
   grt::clear_route_guides
   estimate_parasitics -placement
   set offsets [dict create]
-  set target 0.0
-  set latest ""
+  set target $aim
+  set latest "the aim"
   dict for {name entry} [clock_leaves $corner] {
-    set late [lindex [dict get $routed $name] 1]
+    set late [expr {[lindex [dict get $routed $name] 1] - [leaf_correction $name]}]
     dict set offsets $name [expr {$late - [lindex $entry 1]}]
     if {$late > $target} {
       set target $late
@@ -228,12 +271,7 @@ proc routed_offsets {partitions insertions corner} {
     }
   }
   foreach partition $partitions {
-    set late [expr {[dict get $pins $partition] + [dict get $insertions $partition]}]
     dict set offsets $partition [expr {[dict get $pins $partition] - [clock_arrival $partition/clk $corner]}]
-    if {$late > $target} {
-      set target $late
-      set latest $partition
-    }
   }
   puts [format "cts: routed target %.1f ps set by %s" $target $latest]
   return [list $target $offsets]

@@ -200,10 +200,12 @@ puts "cts: tree as built"
 report_clock_groups slow
 
 # ------------------------------------------------------------ leaf balance
-# The latest leaf or partition sets the target. A partition's registers
-# sit at its pin arrival plus the insertion of its view, and the trunk
-# can only be padded. Region taps are padded first, then clock gates,
-# then every leaf, with BUFx4 stages of about 25 ps.
+# Each partition pin is aimed at the partitions' source latency and the
+# top's registers at that plus the 232 ps that the partitions take to
+# their registers, the middle of their sink window. A leaf later than
+# that aim raises the target, since the trunk can only be padded. Region
+# taps are padded first, then clock gates, then every leaf, with BUFx4
+# stages of about 25 ps.
 set insertions [dict create]
 foreach library $::env(TOP_BLOCK_LIBS) {
   set cell [string map {_slow.lib ""} [file tail $library]]
@@ -214,25 +216,36 @@ foreach library $::env(TOP_BLOCK_LIBS) {
     }
   }
 }
+set channel [open [file normalize $::env(TOP_FLOW)/../../constraints/ats_partition.sdc]]
+if {![regexp {set top_clock_delay ([0-9.]+)} [read $channel] -> pin_aim]} {
+  error "cts: no top_clock_delay in constraints/ats_partition.sdc"
+}
+close $channel
+set leaf_aim [expr {$pin_aim + 232.0}]
 
-# Target and arrivals come from global-route parasitics. The router takes
-# the channel wires on lower layers than the placement estimate assumes,
-# so leaves came out 0 to 75 ps later there, the west region most. The
-# pad stages are short wires and are timed on placement parasitics with
-# each leaf's offset.
-lassign [routed_offsets $partitions $insertions slow] target offsets
+# Target and arrivals come from global-route parasitics, corrected by the
+# last routed top's errors. The pad stages are short wires and are timed
+# on placement parasitics with each leaf's offset.
+lassign [routed_offsets $partitions $insertions slow $leaf_aim] target offsets
 set pad_master BUFx4_ASAP7_75t_L
 set tap_pads  [pad_clock_taps $taps $target $pad_master 25.0 slow $offsets]
 set gate_pads [pad_clock_gates $target $pad_master slow $offsets]
 set leaf_pads [pad_clock_leaves $target $pad_master slow $offsets]
 puts [format "cts: leaf target %.1f ps, %d tap pads, %d gate pads, %d leaf pads" $target $tap_pads $gate_pads $leaf_pads]
 
-# Each partition pin is padded up to the target less its view's insertion
-pad_partition_pins $drivers $insertions $target $pad_master slow $offsets
-set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+# Each partition pin is padded up to its aim, then trimmed by the size and
+# Vt of its last pad stage. The LVT sizes alone left pins 7 to 9 ps short,
+# within half a pad stage.
+set at_pin [dict create]
+foreach partition $partitions {
+  dict set at_pin $partition 0.0
+}
+pad_partition_pins $drivers $at_pin $pin_aim $pad_master slow $offsets
+set trim_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 puts [format "cts: partition pins trimmed to within %.1f ps of their aims" \
-  [trim_partition_pins $drivers $insertions $target $trim_masters slow $offsets]]
+  [trim_partition_pins $drivers $at_pin $pin_aim $trim_masters slow $offsets]]
 sta::worst_slack_cmd max
 foreach partition $partitions {
   puts [format "cts: %-9s pin %6.1f ps, view insertion %6.1f ps" $partition \

@@ -185,3 +185,22 @@ views-top: final-timing-top
 	  sh -c 'for corner in slow typical fast; do \
 	    $(TOP_RUN) CORNER=$$corner openroad -no_init -exit $(TOP_FLOW)/views.tcl || exit 1; done'
 .PHONY: views-top
+
+# ------------------------------------------------------------ clock calibration
+# The tree stage corrects its global-route clock arrivals by the errors
+# of a routed top, for example the last release's:
+#   make top-clock-calibration CALIBRATION_BUILD=build/ats_top \
+#     CALIBRATION_RUN="the routed top of release 1.1 before its ECO stage (5_3_route)"
+CALIBRATION_BUILD ?= $(TOP_BUILD)
+CALIBRATION_DIR   ?= $(TOP_BUILD)/calibration
+
+.PHONY: top-clock-calibration
+top-clock-calibration:
+	@mkdir -p $(CALIBRATION_DIR)
+	@for mode in grt extracted; do \
+	  $(TOP_RUN) TOP_BUILD=$(CALIBRATION_BUILD) MODE=$$mode CALIBRATION_DIR=$(CALIBRATION_DIR) \
+	    openroad -no_init -exit $(TOP_FLOW)/clock_calibration.tcl > $(CALIBRATION_DIR)/$$mode.log 2>&1 || exit 1; \
+	done
+	@MODE=table CALIBRATION_DIR=$(CALIBRATION_DIR) CALIBRATION_RUN="$(CALIBRATION_RUN)" \
+	  TABLE=$(TOP_FLOW)/clock_corrections.tcl tclsh $(TOP_FLOW)/clock_calibration.tcl
+	@cat $(TOP_FLOW)/clock_corrections.tcl
