@@ -119,7 +119,15 @@ endef
 
 $(foreach level,ats_slice ats_elig ats_top,$(eval $(call HANDOFF_LEVEL,$(level))))
 
-handoff-ats_top: handoff-ats_slice handoff-ats_elig
+handoff-ats_top: handoff-ats_slice handoff-ats_elig handoff-clock-figures
+
+# The top's models are checked against the clock report of the same build.
+# Its budget verdicts belong to the own checks, so a missed budget does not
+# stop the views here, while a report that could not be written fails the
+# views check that reads it.
+.PHONY: handoff-clock-figures
+handoff-clock-figures: handoff-ats_slice handoff-ats_elig
+	-@$(CHECK_MAKE) clock-report
 
 # ------------------------------------------------------------------ flat netlist
 # The top's netlist followed by one netlist of each partition type, linked
