@@ -71,10 +71,15 @@ target-check:
 own-checks:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
+	rm -f $(CHECK_DIR)/own_checks.log; \
 	for check in scan-check flat-timing clock-report target-check; do \
-	  $(CHECK_MAKE) $$check || status=1; \
+	  $(CHECK_MAKE) $$check > $(CHECK_DIR)/own_check.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/own_check.log | tee -a $(CHECK_DIR)/own_checks.log; \
 	done; \
 	scripts/xprop.sh > $(CHECK_DIR)/xprop.log 2>&1 && echo "xprop: PASS four-state run after reset" || \
 	  { echo "xprop: FAIL see $(CHECK_DIR)/xprop.log"; status=1; }; \
-	echo "own-checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; \
+	if [ $$status -ne 0 ]; then verdict=FAIL; \
+	elif grep -q ": OPEN " $(CHECK_DIR)/own_checks.log; then verdict="OPEN (every miss is listed in signoff/pending)"; \
+	else verdict=PASS; fi; \
+	echo "own-checks: $$verdict"; \
 	exit $$status

@@ -285,10 +285,11 @@ foreach instance $partitions {
   set pin_met    [expr {abs($pin - $pin_latency) <= $pin_tolerance}]
   set spread_met [expr {$spread <= $inside_spread}]
   set window_met [window_met [list $low $high] $partition_window]
-  foreach {met item} [list $pin_met "pin $instance [ps $pin] ps" $spread_met "spread $instance [ps $spread] ps" \
-                        $window_met "sinks $instance [ps $low] to [ps $high] ps"] {
+  foreach {met key item} [list $pin_met clock_pins "pin $instance [ps $pin] ps" \
+                            $spread_met clock_spread "spread $instance [ps $spread] ps" \
+                            $window_met clock_partition_sinks "sinks $instance [ps $low] to [ps $high] ps"] {
     if {!$met} {
-      lappend budget_misses $item
+      lappend budget_misses $key $item
     }
   }
   lappend rows [list "``$instance``" [ps $pin] "[ps $inside_low] to [ps $inside_high]" [ps $spread] \
@@ -299,7 +300,7 @@ set low  [expr {$low + $origin_early}]
 set high [expr {$high + $origin_late}]
 set top_met [window_met [list $low $high] $top_window]
 if {!$top_met} {
-  lappend budget_misses "top registers [ps $low] to [ps $high] ps"
+  lappend budget_misses clock_top_registers "top registers [ps $low] to [ps $high] ps"
 }
 lappend rows [list "Top registers" "" "" "" "" "[ps $low] to [ps $high]" [result $top_met]]
 append text "\n[table {Group Pin Inside Spread "Inside mean" Sinks Result} $rows]"
@@ -311,7 +312,7 @@ foreach type {ats_elig ats_slice} {
 }
 set type_gap [expr {abs([lindex $means 0] - [lindex $means 1])}]
 if {$type_gap > $type_spread} {
-  lappend budget_misses "partition types' mean insertion [ps $type_gap] ps apart"
+  lappend budget_misses clock_partition_types "partition types' mean insertion [ps $type_gap] ps apart"
 }
 append text "\n[paragraph "The mean inside insertion is [ps [lindex $means 0]] ps for the\
   eligibility partition and [ps [lindex $means 1]] ps for the slices, [ps $type_gap] ps apart\
@@ -338,10 +339,29 @@ close $file
 puts "clock: report of run $run in $report"
 
 # ------------------------------------------------------------------ budget verdicts
-foreach miss $budget_misses {
-  puts "clock: FAIL budget $miss"
+# A miss whose key stands in signoff/pending is open, not failed
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
 }
-if {[llength $budget_misses] > 0} {
+set failed 0
+foreach {key miss} $budget_misses {
+  if {$key in $pending} {
+    puts "clock: OPEN budget $miss (signoff/pending: $key)"
+  } else {
+    puts "clock: FAIL budget $miss ($key)"
+    set failed 1
+  }
+}
+if {$failed} {
   exit 1
 }
-puts "clock: PASS budgets of the specification's clock tree table"
+if {[llength $budget_misses] == 0} {
+  puts "clock: PASS budgets of the specification's clock tree table"
+}

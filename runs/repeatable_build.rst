@@ -1,0 +1,89 @@
+===================================
+Build: mirroring in a fixed order
+===================================
+
+One clean build of release 1.0 gave the slice's detailed placement another
+result on the same input: ``optimize_mirroring`` mirrored 9,254 instances
+where an earlier build had mirrored 9,253, from the same placement (HPWL
+127,373.3 um before it in both), and one flip-flop took the orientation MY
+in place of R0 (run record "Release build: a clean checkout to sign-off",
+section 2). Every later stage of the slice then differed. This record gives
+the trigger, the fix, and the header change that let a clean build's views
+equal the committed ones.
+
+1 Trigger
+=========
+
+The installed OpenROAD (26Q2) is stripped, but its symbols name the older,
+database-based ``dpl::OptimizeMirroring`` (``findNetBoxes``,
+``findMirrorCandidates``, ``mirrorCandidates``). In the public source of
+that version the net boxes are kept in a hash map keyed by the nets'
+addresses, copied to a vector and sorted by HPWL with an unstable sort, so
+nets of equal length are visited in the order of their addresses in memory.
+Candidates are taken in that order and mirrored greedily, so the result
+depends on it.
+
+The stage was run four times at three threads on the slice's global
+placement of the release build, with the database written just ahead of
+``optimize_mirroring``. That database was byte for byte the same in all four
+runs, and the mirroring gave two results:
+
+=====================  ========  ======================================
+Runs                   Mirrored  ``u_side.g_node[48].word[1]``
+=====================  ========  ======================================
+stage run 1            9,254     MY, as the later release build
+stage runs 2 to 4      9,254     R0, as the earlier build
+=====================  ========  ======================================
+
+Runs 1 and 2 differ in exactly two flip-flops. Fresh sessions that read the
+saved database and ran only ``optimize_mirroring`` gave the same result with
+address randomisation on and off, because that shifts every net by the
+same amount. Changing the heap layout gave other results: with
+``GLIBC_TUNABLES=glibc.malloc.mmap_threshold=4096`` it mirrored 9,255
+instances, with 16384 another set of 9,255. What laid the heap out
+differently in stage run 1 was not found. The eligibility partition mirrored
+4,376 instances in every run.
+
+2 Fix
+=====
+
+``flow/common/mirror.tcl`` (``mirror_cells``) does what the tool's step does,
+in a fixed order: movable core cells with a pin on the edge of a net's box,
+nets of more than 100 pins and supply nets left out of the gain, visited by
+the length of their longest such net and then by instance name, each
+flipped about its vertical axis and kept where its nets' HPWL does not grow.
+It replaces ``optimize_mirroring`` in the partitions' detailed placement and
+tree stages and in the top's placement and tree stages.
+
+========================================  ========================  ========================  ======
+Input                                     Tool: mirrored, HPWL um   ``mirror_cells``          Time
+========================================  ========================  ========================  ======
+slice, stage input to mirroring           9,254, 127,373.3 →        9,286, 127,373.3 →        6 s
+                                          124,434.4                 124,432.8
+eligibility, stage input to mirroring     4,376, 107,400.2 →        4,370, 107,400.2 →        3 s
+                                          106,465.8                 106,465.6
+========================================  ========================  ========================  ======
+
+Pairs of sessions, one of each with a heap setting that changes the tool's
+result, wrote the same database (``cmp``), DEF and orientations, on both
+partitions and inside the whole stage. ``check_placement`` passed after
+every run.
+
+3 Hand-off headers
+==================
+
+The header of every hand-off view names the last commit of what the views
+are built from. For the top that list held all of ``scripts/``, so the
+commit that added ``scripts/compare_builds.py`` moved the header, and a clean
+checkout of a810a14 failed ``rebuilt`` on ``ats_top`` with views otherwise
+equal to the committed ones. The top's list now names the hand-off scripts
+that build views, as the partitions' does (commit 9c8acdd), and the header
+of the committed top views (2084e7b) is again what a build of that commit
+writes.
+
+4 Not done
+==========
+
+Two clean builds of one commit, compared file by file, were not run in this
+record; the comparisons that were run are in the run record of the builds
+that followed.
