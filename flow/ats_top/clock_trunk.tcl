@@ -276,3 +276,42 @@ proc routed_offsets {partitions insertions corner aim} {
   puts [format "cts: routed target %.1f ps set by %s" $target $latest]
   return [list $target $offsets]
 }
+
+# Corrected global-route mean (ps) of the registers below each region tap
+# and gate tap, and the arrival at each partition pin
+proc routed_points {partitions corner} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  set sums [dict create]
+  dict for {name entry} [clock_leaves $corner] {
+    set point [clock_point_of [[ord::get_db_block] findNet $name]]
+    if {$point eq ""} {
+      continue
+    }
+    set count [llength [lindex $entry 2]]
+    set late [expr {[lindex $entry 1] - [leaf_correction $name]}]
+    dict lappend sums $point [list [expr {$late * $count}] $count]
+  }
+  set points [dict create]
+  dict for {point parts} $sums {
+    set total 0.0
+    set count 0
+    foreach part $parts {
+      set total [expr {$total + [lindex $part 0]}]
+      incr count [lindex $part 1]
+    }
+    dict set points $point [expr {$total / $count}]
+  }
+  foreach partition $partitions {
+    set correction 0.0
+    if {[dict exists $::clock_corrections $partition]} {
+      set correction [lindex [dict get $::clock_corrections $partition] 0]
+    }
+    dict set points $partition [expr {[clock_arrival $partition/clk $corner] - $correction}]
+  }
+  grt::clear_route_guides
+  estimate_parasitics -placement
+  return $points
+}

@@ -259,6 +259,41 @@ estimate_parasitics -placement
 incr leaf_pads [pad_clock_leaves $target $pad_master slow $offsets]
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------ second look
+# Pads were placed on one global route, taken before they existed. On the
+# release placement a second route of the padded tree put the taps'
+# registers from 8 ps below to 29 ps above the aim. Each tap or gate tap
+# whose registers lie more than half a pad stage off the aim on a second
+# route loses a pad stage in front of it, or gains one, and each partition
+# pin's last stage is trimmed again on that route.
+set points [routed_points $partitions slow]
+set moved 0
+dict for {point mean} $points {
+  if {![regexp {^clock_(tap|gates)_} $point]} {
+    continue
+  }
+  set input [[$block findInst $point] findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  set padded [expr {$driver ne "NULL" && [string match clock_pad_* [[$driver getInst] getName]]}]
+  if {$mean - $target > 12.5 && $padded} {
+    clock_unpad [$driver getInst]
+    incr moved
+  } elseif {$target - $mean > 12.5} {
+    clock_pad $input $pad_master
+    incr moved
+  }
+  puts [format "cts: second look %-24s %6.1f ps" $point $mean]
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set repinned [dict create]
+dict for {partition driver} $drivers {
+  dict set repinned $partition [expr {[dict get $points $partition] - [clock_arrival $partition/clk slow]}]
+}
+puts [format "cts: second look moved %d taps, partition pins trimmed to within %.1f ps of their aims" $moved \
+  [trim_partition_pins $drivers $at_pin $pin_aim $trim_masters slow $repinned]]
 report_cts -out_file $build/reports/4_1_cts.rpt
 puts "cts: tree balanced"
 report_clock_groups slow
