@@ -275,7 +275,8 @@ dict for {point mean} $points {
   }
   set input [[$block findInst $point] findITerm A]
   set driver [[$input getNet] getFirstOutput]
-  set padded [expr {$driver ne "NULL" && [string match clock_pad_* [[$driver getInst] getName]]}]
+  set padded [expr {$driver ne "NULL" && [string match clock_pad_* [[$driver getInst] getName]] &&
+                    [llength [[$input getNet] getITerms]] == 2}]
   if {$mean - $target > 12.5 && $padded} {
     clock_unpad [$driver getInst]
     incr moved
