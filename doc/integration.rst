@@ -178,6 +178,15 @@ layout that is handed off gives its value. The tree is built and timed with a
 BUFx2_ASAP7_75t_R driving ``clk``, and the Liberty views are written with the
 tree propagated.
 
+Each timing model gives the block's insertion as the minimum and maximum
+clock tree path of ``clk``, for the rising and the falling edge: from the
+cells on the ``clk`` net to the earliest and the latest sink of the whole
+block, the partitions' registers and every SRAM clock pin included, without
+derates. As in the clock report, the boundary driver's slew is counted and
+its delay is not. The chip's tree should be balanced on these figures.
+``make handoff`` fails where a model differs from the clock report of the
+same build by more than 5 ps.
+
 4 Port budgets and constraints
 ==============================
 

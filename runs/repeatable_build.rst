@@ -79,7 +79,16 @@ checkout of a810a14 failed ``rebuilt`` on ``ats_top`` with views otherwise
 equal to the committed ones. The top's list now names the hand-off scripts
 that build views, as the partitions' does (commit 9c8acdd), and the header
 of the committed top views (2084e7b) is again what a build of that commit
-writes.
+writes. The next commit, 06ccb9b, changed documents, pictures and a picture
+target of the Makefile only. The commits that the headers name were read
+from checkouts of both with ``make --eval`` and ``HANDOFF_COMMIT``:
+
+=======  ========  =========  ========
+Commit   ats_top   ats_slice  ats_elig
+=======  ========  =========  ========
+9c8acdd  2084e7b   1ccc032    1ccc032
+06ccb9b  2084e7b   1ccc032    1ccc032
+=======  ========  =========  ========
 
 4 Not done
 ==========
