@@ -515,11 +515,20 @@ then at most 502 ps and skew 50 ps. With 5% derates over the whole path the
 sinks span 429 to 527 ps, a skew of 98 ps, which is reported beside the
 target.
 
-The top builds its tree with the partitions' insertion delays taken from their
-Liberty views and pads the faster partition type at its root. SRAM clock pins
-are taken off the tool's macro tree and hung on the register tree, because the
-tool otherwise clocks them well before the flops. Clock wires are estimated
-with M5 resistance.
+Each partition builds its tree to 232 ps on estimated wires, and the faster
+partition type is padded at its root. SRAM clock pins are taken off the tool's
+macro tree and hung on the register tree, because the tool otherwise clocks
+them well before the flops. Clock wires are estimated with M5 resistance. The
+route moves the slice's branches apart by up to 24 ps more than the estimate
+shows, so each partition's ECO stage trims its routed branches by Vt swaps on
+their own cells, which change no wire, until the spread over its sinks no
+longer shrinks (run record "Clock tree: branch trims and a calibrated aim").
+
+The top aims its taps, clock gate taps and partition pins on global-route
+arrivals, corrected by the error that the last routed top showed at each of
+them (``flow/ats_top/clock_corrections.tcl``). Its leaves are aimed at 477 ps
+and the partition pins at 245 ps. After padding it routes the padded tree
+again and moves each tap that lies more than half a pad stage off the aim.
 
 The routed block delivers the figures below (clock report of run 22ea386,
 on the release build's routed levels with the top's clock trimmed after

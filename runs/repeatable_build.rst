@@ -90,9 +90,25 @@ Commit   ats_top   ats_slice  ats_elig
 06ccb9b  2084e7b   1ccc032    1ccc032
 =======  ========  =========  ========
 
-4 Not done
-==========
+4 Two builds from empty folders
+===============================
 
-Two clean builds of one commit, compared file by file, were not run in this
-record; the comparisons that were run are in the run record of the builds
-that followed.
+Two builds of the partitions were run from empty folders with the new
+mirroring, each from a clean clone: next2 from commit 50831b3, and c1 from
+commit b5eb231, which changes nothing that the partitions are built from.
+c1 was stopped in the slice's detailed route to free the machine for the
+top, so the comparison (``scripts/compare_builds.py``) covers what both
+reached:
+
+=============  ====================================================  ======
+Level          Files                                                 Result
+=============  ====================================================  ======
+ats_elig       every stage from detailed placement to the final      equal
+               database, GDS, SPEF, netlist and the four views
+ats_slice      detailed placement, tree stage and global route       equal
+=============  ====================================================  ======
+
+The eligibility partition's ECO stage, which trims three branches and
+repairs setup (-3.7 to +3.5 ps), gave the same log lines in both. The slice
+after its detailed route, and the top, were not compared, and two clean
+builds of one commit up to GDS on every level were not run.

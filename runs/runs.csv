@@ -192,3 +192,18 @@ rel_top_5,ats_top,signoff --release (clean_build_2),0.0141,,0.0083,0,0,1860.4,,t
 own_11,all,own checks of clean_build_2 (0216e60): flat budgets missed as in own_7; scan; clock report; targets and four-state pass,,,,,,,,top_clock_trim.rst
 flat_16,all,own flat timing of clean_build_2,0.0052,,0.0049,,,,,top_clock_trim.rst
 rel_top_6,ats_top,signoff --release of the trim_eco_3 top,0.0275,,0.0084,0,0,1860.4,,top_clock_trim.rst
+s11,ats_slice,probe: every sink of the release slice at the tree stage (estimated) and final (extracted),,,,,,,,clock_budgets.rst
+trimtest,ats_slice,probe: branch trims on the release slice's final database (53.6 to 35.8 ps),0.0208,,0.0040,,,,,clock_budgets.rst
+trimtest,ats_elig,probe: branch trims on the release eligibility partition (45.5 to 29.6 ps),0.0052,,0.0085,,,,,clock_budgets.rst
+calibration,ats_top,probe: global route against extraction at every tap and pin of the release top,,,,,,,,clock_budgets.rst
+topcts,ats_top,probe: calibrated tree stage and global route on the release placement,0.0024,,0.0087,,,,,clock_budgets.rst
+t42b,ats_top,probe: second look at the taps on the release placement,,,,,,,,clock_budgets.rst
+t42c,ats_top,probe: second look leaf by leaf (not kept),,,,,,,,clock_budgets.rst
+views_1,all,make handoff and clock report on the release 1.1 databases with the views fix,,,,,,,,views_clock_paths.rst
+elig_1,ats_elig,signoff --only bench and mutants with the new bench parts (29 of 30),,,,,,,,bench_default_survivors.rst
+slice_1,ats_slice,signoff --only bench and mutants with the new bench parts (30 of 30),,,,,,,,bench_default_survivors.rst
+next2,ats_slice,11_final (next layout: mirror_cells; ECO branch trims 46.6 to 33.7 ps),0.0107,0.0,0.0042,0,0,5283.7,0.542,clock_budgets.rst
+next2,ats_elig,11_final (next layout: mirror_cells; ECO branch trims 41.9 to 25.7 ps and a setup repair),0.0035,0.0,0.0058,0,0,2148.9,0.519,clock_budgets.rst
+c1,ats_elig,clean checkout of b5eb231 into an empty folder: stopped in the slice's detailed route; ats_elig equal to next2 file by file,,,,,,,,repeatable_build.rst
+so_slice_13,ats_slice,signoff (next2): SIGNOFF PASS,0.0107,,0.0042,0,0,5283.7,,clock_budgets.rst
+so_elig_19,ats_elig,signoff (next2): SIGNOFF PASS,0.0035,,0.0058,0,0,2148.9,,clock_budgets.rst
