@@ -177,10 +177,15 @@ SIGNOFF PASS again (so_slice_12, so_elig_18, so_top_15).
        the clock report (u_slice0, 436.8 to 509.5 ps), against 40 ps,
        and the top's registers, 436.1 to 488.0 ps in the clock report
        against 467 to 487 ps. u_elig's spread is 26.7 ps in the sign-off skew
-       but 46.6 ps in the clock report (453.3 to 499.9 ps). A new slice
-       layout, and the tree stage's leaf balance at the top, would have to
-       close them (run record "Top: clock trims by Vt after the route",
-       section 8).
+       but 46.6 ps in the clock report (453.3 to 499.9 ps), which took
+       earliest early against latest late arrival; the clock report now
+       takes a partition's spread midway between the two, as sign-off
+       does. The partitions' next layouts trim their routed branches by
+       Vt and give 33.7 ps (slice) and 25.2 ps (eligibility) at sign-off
+       (so_slice_13, so_elig_19). The top's next tree stage aims on
+       corrected global-route arrivals; its routed figures are not yet
+       measured (run record "Clock tree: branch trims and a calibrated
+       aim").
    * - R10
      - The bucket-empty rewrite ignored the 1 ns group rule. With two
        schedulers of one group at 1 ns per byte, a burst duration of

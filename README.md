@@ -18,11 +18,12 @@ the spine and the channels.
 
 **Status: release 1.1, signed off at commit 86262a9.** The sign-off
 command gives SIGNOFF PASS on all three levels, in whole runs and with the
-release bars, `signoff/pending` is empty, and the project's own checks pass
-on every item. The top's own registers still miss their clock window
-(below). How releases 1.0 and 1.1 were built, and at which commit each run
-ran, is set out in the run record "Release provenance: builds, runs and
-commits".
+release bars, and the project's own checks passed on every item of that
+release. The next layouts of both partitions give SIGNOFF PASS as well
+(below), and the top's next layout was still being built when this
+commit was made, so release 1.2 is not declared. How releases 1.0 and 1.1
+were built, and at which commit each run ran, is set out in the run record
+"Release provenance: builds, runs and commits".
 
 ## Targets and results
 
@@ -63,6 +64,22 @@ SRAM or partition view are estimates.
 | Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_11, so_elig_17, so_top_14 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
+## Next layouts
+
+The partitions' next layouts (build `next2`, from a clean clone of commit
+50831b3, with views made at commit 6c8d081; no file that the partitions are
+built from has changed since) mirror cells in a fixed order and trim their
+routed clock branches by Vt swaps in the ECO stage. Their whole sign-off
+runs give SIGNOFF PASS, and their views are committed under `handoff/`.
+
+| Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) |
+|---|---|---|
+| Setup, slow | +10.7 ps | +3.5 ps |
+| Hold, fast | +4.2 ps | +5.8 ps |
+| Clock skew inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps |
+| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 |
+| IR drop | 0.63% | 0.59% |
+
 ## Closed and open
 
 Closed:
@@ -72,50 +89,45 @@ Closed:
 - the reference model and its vectors
 - the full RTL, frozen, with one later change for a failing test (design
   review item P2)
-- the testbench with twelve runs, run in CI, among them a directed admission
-  case at a full port and a busy link through two forced maintenance slots
+- the testbench with twelve runs, run in CI, with parts that catch five
+  survivors of the default mutant draw (run record "Bench: cases for the
+  survivors of the default draw")
 - constraints by level and mode with the clock budgets (design review item P3)
 - synthesis to GDS of every level from a clean checkout, with an equivalence
   gate before every detailed route and an ECO stage after it
-- SIGNOFF PASS on all three levels, whole and with the release bars, with
-  `signoff/pending` empty
-- the project's own checks on every item: flat timing and every partition
-  budget across the hierarchy in func and shift at the slow and fast
-  corners, the clock report's insertion, skew, partition pins and hold
-  buffers, scan shift, targets and the four-state reset run
-- the hand-off views of all three levels, committed under `handoff/` and
-  shown equal to the build by the sign-off command's rebuilt check
-- a clean-checkout `make signoff` of release 1.0 equal to its release build
-- CI (.ci/run with HOME unset) on a clean clone of the last commit
+- SIGNOFF PASS on all three levels of release 1.1, and on the next layouts
+  of both partitions
+- timing models that give the block's insertion as their clock tree paths,
+  checked against the clock report by `make handoff` (run record "Hand-off
+  views: clock tree paths of the block")
+- cell mirroring in a fixed order in place of `optimize_mirroring`, whose
+  result depends on the heap layout (run record "Build: mirroring in a fixed
+  order"); two builds from empty folders equal file by file on the
+  eligibility partition and on the slice up to global route
+- the slice's inside clock spread: 33.7 ps at sign-off against 40 ps
+- CI (.ci/run with HOME unset) on a clean clone
 
 Open:
 
-- The top's own registers span 436.1 to 488.0 ps against the 467 to 487 ps
-  of the clock budget, and those behind the spine's two clock gate taps come
-  0.3 ps before the partitions' earliest sink (436.4 ps). The tree stage's
-  leaf balance would have to move them (run record "Top: clock trims by Vt
-  after the route", section 8).
-- The partitions' registers reach 510.3 ps, past the 502 ps that the pin
-  and insertion budgets allow together, because the slice's clock spreads
-  53.6 ps at sign-off (72.7 ps in the clock report) against the 40 ps
-  inside a partition. Closing it needs a new slice layout, and the top
-  after it.
-- The trims correct the tree stage's estimates after the route, not the
-  estimates, so each new route needs them again.
-- The build does not always repeat. The slice's detailed placement once
-  gave one flip-flop another orientation on the same input, with an unknown
-  trigger (run record "Release build: a clean checkout to sign-off",
-  section 2). The second clean build was equal to the release build file
-  by file.
-- The ECO stage reroutes the whole top when it adds cells. On the release
-  build's first top that route held 504 M1 and M2 spacing violations, all
-  on clock nets (run `eco_diag`). The clock trims swap Vt only and need no
-  route.
-- In the top's Liberty views the minimum clock tree path lies above the
-  maximum (418.3 against 233.2 ps, rising, slow). This was not looked into.
-- Two mutants of the draw with seed 2 change no output, so no bench at the
-  ports catches them. They are within the bars (run record "Bench:
-  admission at a full port, mutant survivors").
+- Release 1.2: the top's next layout, its views and whole sign-off run,
+  then `make signoff` from a clean checkout of the release commit, twice
+  and equal file by file, with every own check passing or listed in
+  `signoff/pending`.
+- The top's own registers. Release 1.1 has them at 436.1 to 488.0 ps
+  against 467 to 487 ps. The next top's tree stage aims them on corrected
+  global-route arrivals, which predicted 452.8 to 506.0 ps on the release
+  placement, since one global route differs from the next by 6 to 12 ps
+  (run record "Clock tree: branch trims and a calibrated aim"). This is
+  the third attempt.
+- The partitions' sink window (452 to 502 ps from the clock edge): the
+  slice's sinks reach 212.1 to 259.2 ps from its pin by its own views, so
+  with the pin at 245 ps the latest lies about 2 ps past the window.
+- Eligibility survivors 5, 95, 99 and 104 of the default mutant draw change
+  no output that a bench within the specification can see; the reasons are
+  in the bench run record. Two mutants of the draw with seed 2 stand for
+  the same reason.
+- The ECO stage reroutes the whole top when it adds cells (run `eco_diag`).
+  The clock trims swap Vt only and need no route.
 - The maintenance pointer's wrap and the full 83.9 ms sweep of design
   review item R4 are not simulated.
 
