@@ -450,8 +450,9 @@ end of the channel between the slice columns, and ``dsc_``, ``rsp_`` and
 5.3 Routed layouts
 ------------------
 
-The routed levels of release 1.1 are shown below, reduced from the flow's
-pictures by ``make readme-image`` and ``make partition-images``.
+The routed levels are shown below, reduced from the flow's pictures by
+``make readme-image`` and ``make partition-images``: the top of release 1.1
+and the partitions' next layouts.
 
 .. figure:: images/ats_top_routed.png
    :alt: routed top level
@@ -464,15 +465,15 @@ pictures by ``make readme-image`` and ``make partition-images``.
 .. figure:: images/ats_slice_routed.png
    :alt: routed sorter slice
 
-   The routed slice of the release 1.1 build (signed off in so_slice_11),
+   The routed slice of build next2 (signed off in so_slice_13),
    with its pins on the south edge, which faces the spine, and its four
    SRAM pairs along the north edge.
 
 .. figure:: images/ats_elig_routed.png
    :alt: routed eligibility partition
 
-   The routed eligibility partition of the release 1.1 build (signed off
-   in so_elig_17), with the parameter banks along the west edge, the
+   The routed eligibility partition of build next2 (signed off in
+   so_elig_19), with the parameter banks along the west edge, the
    regfiles in two columns along the east edge and the pins on the east
    edge.
 
