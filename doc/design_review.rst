@@ -183,9 +183,11 @@ SIGNOFF PASS again (so_slice_12, so_elig_18, so_top_15).
        does. The partitions' next layouts trim their routed branches by
        Vt and give 33.7 ps (slice) and 25.2 ps (eligibility) at sign-off
        (so_slice_13, so_elig_19). The top's next tree stage aims on
-       corrected global-route arrivals; its routed figures are not yet
-       measured (run record "Clock tree: branch trims and a calibrated
-       aim").
+       corrected global-route arrivals, and its routed layout (build
+       next2, clock report of run 8e94a02) misses the west pins (262.8
+       to 264.5 ps) and the top's registers (446.4 to 519.3 ps from the
+       clock edge), listed in ``signoff/pending`` (run record "Clock
+       tree: branch trims and a calibrated aim").
    * - R10
      - The bucket-empty rewrite ignored the 1 ns group rule. With two
        schedulers of one group at 1 ns per byte, a burst duration of

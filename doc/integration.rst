@@ -153,22 +153,22 @@ through a common trunk to the five partitions' clock pins, each at the middle
 of its spine edge, and to the top's own registers. There is no other clock,
 and nothing in the block is asynchronous. The latencies at the slow corner
 are listed below against the budgets of the Kalij-ATS specification,
-section 6, for the layout that is handed off (clock report of run 22ea386,
-on the release build's routed levels with the top's clock trimmed after
-the route, run record "Top: clock trims by Vt after the route").
+section 6, for release 1.1 (clock report of run 22ea386, run record "Top:
+clock trims by Vt after the route") and for the next layouts whose views
+are committed (build next2, clock report of run 8e94a02). Pins count from
+the clock edge and the other figures from the cells on the ``clk`` net.
 
-=================================  ===================  ==============================================
-Segment                            Budget               Delivered
-=================================  ===================  ==============================================
-``clk`` edge to partition pins     245 ps within 10 ps  248.8 to 250.6 ps, 1.8 ps apart
-``clk`` port to the top's sinks    477 ps within 20 ps  436.1 to 488.0 ps, mean 461.8 ps (the
-                                                        earliest 20.9 ps early of the window)
-partition registers from ``clk``   452 to 502 ps, by    436.4 to 510.3 ps, means 471.8 to 473.0 ps
+=================================  ===================  ==========================  ==========================
+Segment                            Budget               Release 1.1                 Next layouts
+=================================  ===================  ==========================  ==========================
+``clk`` edge to partition pins     245 ps within 10 ps  248.8 to 250.6 ps           248.7 to 264.5 ps
+``clk`` port to the top's sinks    477 ps within 20 ps  436.1 to 488.0 ps,          438.8 to 509.7 ps,
+                                                        mean 461.8 ps               mean 483.4 ps
+partition registers from ``clk``   452 to 502 ps, by    436.4 to 510.3 ps           446.2 to 514.5 ps
                                    the two segments
-``clk`` to any sink                at most 595 ps       510.3 ps, 535.8 ps with derates
-flat skew                          at most 100 ps       74.2 ps, 121.5 ps with derates (fast 55.2 ps
-                                                        and 83.9 ps)
-=================================  ===================  ==============================================
+``clk`` to any sink                at most 595 ps       535.8 ps with derates       540.2 ps with derates
+flat skew                          at most 100 ps       74.2 ps (fast 55.2 ps)      75.7 ps (fast 62.3 ps)
+=================================  ===================  ==========================  ==========================
 
 The port budgets of section 4 count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin. The chip clock tree must therefore reach
@@ -369,17 +369,14 @@ File                                        Content                             
 ``clock_report.rst``                        insertion, flat skew, partition pins, hold buffers  yes
 ==========================================  ==================================================  =========
 
-The committed views of the partitions come from the release build's
-routed layouts, which a second clean build reproduced file by file (run
-record "Top: clock trims by Vt after the route", run clean_build_2). The
-top's come from the same routed top with its clock trimmed after the
-route by Vt swaps, which change no wire (run 2084e7b). All three give
-SIGNOFF PASS, whole and with the release bars (``so_slice_11``, ``so_elig_17``, ``so_top_14``;
-``rel_slice_2``, ``rel_elig_2``, ``rel_top_6``), whose rebuilt
-checks show the committed views equal to that build. The clock report is
-that of the same layouts (run 22ea386). Every timing figure that passes
-through an SRAM rests on the kit's typical-only SRAM views and is an
-estimate.
+The committed views are those of the next layouts (build next2). The
+partitions' views are signed off by the whole runs ``so_slice_13`` and
+``so_elig_19``, whose rebuilt checks show them equal to that build. The
+top's views and the clock report (run 8e94a02) come from the top built on
+those partitions, which has no whole sign-off run yet and misses the clock
+windows listed below. The views of release 1.1, signed off in every level,
+are those of commit 86262a9. Every timing figure that passes through an
+SRAM rests on the kit's typical-only SRAM views and is an estimate.
 
 9 Open items
 ============
@@ -390,10 +387,11 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-top's own registers              436.1 to 488.0 ps against 477 ± 20 ps; the       clock report
-                                 earliest 0.3 ps before the partitions' earliest  of 22ea386
-                                 sink (436.4 ps)
-partition registers              latest 510.3 ps against the 502 ps that the two  clock report
-                                 segments of section 3 allow                      of 22ea386
-slice skew                       53.6 ps against 40 ps inside a partition         so_slice_11
+partition clock pins             262.8 to 264.5 ps on the west leg against 240    clock report
+                                 to 250 ps                                        of 8e94a02
+partition registers              up to 516.6 ps from the clock edge against       clock report
+                                 502 ps                                           of 8e94a02
+top's own registers              446.4 to 519.3 ps from the clock edge against    clock report
+                                 467 to 487 ps                                    of 8e94a02
+top sign-off                     no whole run on the top of the committed views   next2
 ===============================  ===============================================  ==============

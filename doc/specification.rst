@@ -560,6 +560,16 @@ earliest sink.
 Inside the slice the sign-off spread is 53.6 ps (run so_slice_11), above
 the 40 ps of the table.
 
+The next layouts (build next2, clock report of run 8e94a02) meet the spread
+inside each partition, 33.6 ps in the slices and 25.4 ps in the eligibility
+partition, with the two types' mean insertion 1.2 ps apart, and keep
+insertion (540.2 ps with derates) and flat skew (75.7 ps, fast 62.3 ps)
+within their limits. Their top misses the pin window on the west leg
+(262.8 to 264.5 ps) and the register window (446.4 to 519.3 ps from the
+clock edge), because the tree stage's own global routes come out 10 to 20
+ps earlier than the route of the design repaired after it (run record
+"Clock tree: branch trims and a calibrated aim").
+
 The slice's SRAM path sets the period. Read data passes the bypass select,
 three 32-bit compares and the entry select to the next level's read address and
 this level's write data. Its budget is derived below.

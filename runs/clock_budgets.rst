@@ -160,3 +160,91 @@ ps (``clock_tap_middle`` 472.4 to 506.0 ps). A second look leaf by leaf was
 tried as well (probe t42c) and moved 36 leaves, but the next route put the
 registers at 442.0 to 507.6 ps, because each global route moves single
 leaves by several ps. It is not kept.
+
+3 Next layouts
+==============
+
+Build next2 took both changes through to the final databases (partitions
+from a clean clone of 50831b3, the top at 4a0a5ce; nothing that the
+partitions are built from changed between the two).
+
+3.1 Partitions
+--------------
+
+The ECO stage of each partition trimmed its routed tree without a route:
+
+=========  ========================  ======  ===================  =============
+Level      Spread before and after   Swaps   Sign-off skew        Run
+=========  ========================  ======  ===================  =============
+ats_slice  46.6 to 33.7 ps           16      33.7 ps (40 ps)      so_slice_13
+ats_elig   41.9 to 25.7 ps           3       25.2 ps              so_elig_19
+=========  ========================  ======  ===================  =============
+
+Both whole runs give SIGNOFF PASS. The eligibility partition's route missed
+setup by 3.7 ps, and the ECO stage's repair (three nets routed again) took
+it to +3.5 ps. The two partition types' mean inside insertion lies 1.2 ps
+apart in the clock report of run 8e94a02.
+
+3.2 Top
+-------
+
+``flow/ats_top/clock_calibration.tcl`` was run on the routed top of next2.
+The table below gives, in ps at the slow corner, each point's aim at the
+tree stage, the global route of the repaired design before and after the
+corrections of section 2.2, and the extracted arrival of the route. Taps
+give the mean of their registers.
+
+==========================  ===  =====  =========  =========  =====
+Point                       Aim  Route  Corrected  Extracted  Miss
+==========================  ===  =====  =========  =========  =====
+``u_elig`` pin              245  276.3  256.3      259.8      +14.8
+``u_slice0`` pin            245  270.8  252.3      257.5      +12.5
+``u_slice1`` pin            245  262.3  254.2      243.5      -1.5
+``u_slice2`` pin            245  271.5  252.4      257.3      +12.3
+``u_slice3`` pin            245  262.6  254.5      243.1      -1.9
+``clock_tap_centre``        477  489.4  477.1      476.7      -0.3
+``clock_tap_east``          477  502.0  490.6      479.0      +2.0
+``clock_tap_middle``        477  519.7  495.2      502.4      +25.4
+``clock_tap_spine_east``    477  486.5  476.7      464.9      -12.1
+``clock_tap_spine_west``    477  500.4  473.6      482.2      +5.2
+``clock_tap_west_0``        477  535.3  493.8      494.6      +17.6
+``clock_tap_west_1``        477  531.6  483.8      483.5      +6.5
+``clock_tap_west_2``        477  541.9  491.6      491.8      +14.8
+``clock_tap_west_3``        477  546.2  494.3      494.3      +17.3
+``clock_gates_centre``      477  486.7  467.1      466.5      -10.5
+``clock_gates_east``        477  500.5  488.4      474.5      -2.5
+``clock_gates_middle``      477  516.0  493.2      500.2      +23.2
+``clock_gates_south``       477  515.3  494.7      496.8      +19.8
+``clock_gates_spine_east``  477  504.5  486.5      475.3      -1.7
+``clock_gates_spine_west``  477  515.9  493.4      495.7      +18.7
+==========================  ===  =====  =========  =========  =====
+
+The corrections hold on the repaired design's route: at eleven of the twenty
+points the corrected route lies within 3 ps of the extracted arrival, and
+the west strip's four taps within 1 ps. The aims do not hold. The tree
+stage's own routes put most points 10 to 20 ps earlier than the route of the
+design repaired after it, where about 900 hold buffers and the setup
+repair have gone in, so the taps and the west pins came out late. The ECO
+stage's pin trim can only slow a pin, so the three west pins stay late.
+
+The clock report of run 8e94a02 (slow corner, no derates) gives:
+
+=================================  ===============================  ======
+Budget                             next2                            Result
+=================================  ===============================  ======
+``clk`` edge to partition pins     248.7 to 264.5 ps (240 to 250)   missed
+spread inside each partition       25.4 and 33.6 ps (40)            met
+partition types' mean insertion    1.2 ps apart (10)                met
+partition sinks from the edge      459.6 to 516.6 ps (452 to 502)   missed
+top registers from the edge        446.4 to 519.3 ps (467 to 487)   missed
+insertion, latest sink             540.2 ps with derates (595)      met
+flat skew, slow and fast           75.7 and 62.3 ps (100)           met
+hold buffers                       3.89%, 1.57%, 5.09% (10%)        met
+=================================  ===============================  ======
+
+Release 1.1 had its pins at 248.8 to 250.6 ps and its top registers at
+443.8 to 497.6 ps from the edge, so the calibrated tree stage, the third
+attempt at the top's register window, missed it further. The misses stand
+in ``signoff/pending``. The next attempt would take the post-repair route's
+shift into the aim, or look at the taps again after the route's repair,
+and let the ECO stage's pin trim speed a late pin by SLVT.

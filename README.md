@@ -19,11 +19,13 @@ the spine and the channels.
 **Status: release 1.1, signed off at commit 86262a9.** The sign-off
 command gives SIGNOFF PASS on all three levels, in whole runs and with the
 release bars, and the project's own checks passed on every item of that
-release. The next layouts of both partitions give SIGNOFF PASS as well
-(below), and the top's next layout was still being built when this
-commit was made, so release 1.2 is not declared. How releases 1.0 and 1.1
-were built, and at which commit each run ran, is set out in the run record
-"Release provenance: builds, runs and commits".
+release. Release 1.2 is not declared. Its partitions are signed off, but
+its top misses the clock windows of its partition pins and registers, and
+no clean-checkout build of one commit has been run for it (below). The
+views under `handoff/` are those of the next layouts (build `next2`);
+release 1.1's are at commit 86262a9. How releases 1.0 and 1.1 were built,
+and at which commit each run ran, is set out in the run record "Release
+provenance: builds, runs and commits".
 
 ## Targets and results
 
@@ -66,19 +68,27 @@ SRAM or partition view are estimates.
 
 ## Next layouts
 
-The partitions' next layouts (build `next2`, from a clean clone of commit
-50831b3, with views made at commit 6c8d081; no file that the partitions are
-built from has changed since) mirror cells in a fixed order and trim their
-routed clock branches by Vt swaps in the ECO stage. Their whole sign-off
-runs give SIGNOFF PASS, and their views are committed under `handoff/`.
+Build `next2` built the partitions from a clean clone of commit 50831b3 and
+the top at 4a0a5ce (nothing that the partitions are built from changed in
+between). Cells are mirrored in a fixed order, the partitions trim their
+routed clock branches by Vt swaps in the ECO stage, and the top's tree
+stage aims on global-route arrivals corrected by the last routed top (run
+record "Clock tree: branch trims and a calibrated aim"). The clock figures
+come from the clock report of run 8e94a02.
 
-| Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) |
-|---|---|---|
-| Setup, slow | +10.7 ps | +3.5 ps |
-| Hold, fast | +4.2 ps | +5.8 ps |
-| Clock skew inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps |
-| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 |
-| IR drop | 0.63% | 0.59% |
+| Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | see below |
+| Setup, slow | +10.7 ps | +3.5 ps | +6.5 ps after the ECO stage (flow) |
+| Hold, fast | +4.2 ps | +5.8 ps | +14.5 ps (flow) |
+| Clock spread inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps | |
+| Partition pins (240 to 250 ps) | 248.7 to 263.0 ps | 264.5 ps | missed on the west leg |
+| Top registers (467 to 487 ps) | | | 446.4 to 519.3 ps, missed |
+| Insertion, flat skew | | | 540.2 ps derated; 75.7 ps slow, 62.3 ps fast |
+| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | |
+
+The top's whole sign-off run and the own checks on next2 had not finished
+when this commit was made.
 
 ## Closed and open
 
@@ -104,24 +114,27 @@ Closed:
   result depends on the heap layout (run record "Build: mirroring in a fixed
   order"); two builds from empty folders equal file by file on the
   eligibility partition and on the slice up to global route
-- the slice's inside clock spread: 33.7 ps at sign-off against 40 ps
+- the slice's inside clock spread: 33.7 ps at sign-off against 40 ps, and
+  the partition types' mean insertion 1.2 ps apart
 - CI (.ci/run with HOME unset) on a clean clone
 
 Open:
 
-- Release 1.2: the top's next layout, its views and whole sign-off run,
-  then `make signoff` from a clean checkout of the release commit, twice
-  and equal file by file, with every own check passing or listed in
-  `signoff/pending`.
-- The top's own registers. Release 1.1 has them at 436.1 to 488.0 ps
-  against 467 to 487 ps. The next top's tree stage aims them on corrected
-  global-route arrivals, which predicted 452.8 to 506.0 ps on the release
-  placement, since one global route differs from the next by 6 to 12 ps
-  (run record "Clock tree: branch trims and a calibrated aim"). This is
-  the third attempt.
-- The partitions' sink window (452 to 502 ps from the clock edge): the
-  slice's sinks reach 212.1 to 259.2 ps from its pin by its own views, so
-  with the pin at 245 ps the latest lies about 2 ps past the window.
+- Release 1.2: the top's clock windows below, then `make signoff` from a
+  clean checkout of the release commit, twice and equal file by file.
+- The partition pins and sinks (`signoff/pending`: `clock_pins`,
+  `clock_partition_sinks`). On next2 the west pins arrive at 262.8 to
+  264.5 ps against 240 to 250 ps, so the partitions' sinks reach 516.6 ps
+  against 502 ps. The tree stage's aims land 12 to 15 ps late there, and
+  the ECO stage's pin trim can only slow a pin.
+- The top's own registers (`clock_top_registers`): 446.4 to 519.3 ps on
+  next2 and 443.8 to 497.6 ps in release 1.1, from the clock edge, against
+  467 to 487 ps. Three attempts missed: the ECO tap lift, the gate tap
+  lift and the calibrated tree stage. The corrections hold on the repaired
+  design's global route, but the tree stage's own routes come out 10 to 20
+  ps earlier than that one.
+- Two clean builds of one commit equal up to GDS on every level: only the
+  eligibility partition, and the slice up to global route, were compared.
 - Eligibility survivors 5, 95, 99 and 104 of the default mutant draw change
   no output that a bench within the specification can see; the reasons are
   in the bench run record. Two mutants of the draw with seed 2 stand for
