@@ -87,8 +87,10 @@ come from the clock report of run 8e94a02.
 | Insertion, flat skew | | | 540.2 ps derated; 75.7 ps slow, 62.3 ps fast |
 | Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | |
 
-The top's whole sign-off run and the own checks on next2 had not finished
-when this commit was made.
+The own checks on next2 (own_12) pass scan shift on all 93 chains, the
+targets, insertion, skew and hold buffers, and fail the clock windows and
+the flat budgets listed below. The top's whole sign-off run on next2 had
+not finished when this commit was made.
 
 ## Closed and open
 
@@ -127,6 +129,10 @@ Open:
   264.5 ps against 240 to 250 ps, so the partitions' sinks reach 516.6 ps
   against 502 ps. The tree stage's aims land 12 to 15 ps late there, and
   the ECO stage's pin trim can only slow a pin.
+- Flat timing across the next layouts (`flat_budgets`): slack is met in
+  both modes at both corners (setup +3.5 ps, fast hold +4.2 ps), but the
+  late west pins break the pin budgets of three partitions, and u_slice0's
+  `rel_handle[3]` holds -20.9 ps outside against -20 ps at the fast corner.
 - The top's own registers (`clock_top_registers`): 446.4 to 519.3 ps on
   next2 and 443.8 to 497.6 ps in release 1.1, from the clock edge, against
   467 to 487 ps. Three attempts missed: the ECO tap lift, the gate tap
