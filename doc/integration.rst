@@ -373,8 +373,9 @@ The committed views are those of the next layouts (build next2). The
 partitions' views are signed off by the whole runs ``so_slice_13`` and
 ``so_elig_19``, whose rebuilt checks show them equal to that build. The
 top's views and the clock report (run 8e94a02) come from the top built on
-those partitions, which has no whole sign-off run yet and misses the clock
-windows listed below. The views of release 1.1, signed off in every level,
+those partitions, whose whole run ``so_top_16`` gives SIGNOFF PASS as well,
+and which misses the clock windows listed below in the project's own
+checks. The views of release 1.1, signed off in every level,
 are those of commit 86262a9. Every timing figure that passes through an
 SRAM rests on the kit's typical-only SRAM views and is an estimate.
 
@@ -393,5 +394,5 @@ partition registers              up to 516.6 ps from the clock edge against     
                                  502 ps                                           of 8e94a02
 top's own registers              446.4 to 519.3 ps from the clock edge against    clock report
                                  467 to 487 ps                                    of 8e94a02
-top sign-off                     no whole run on the top of the committed views   next2
+no clean build                   release 1.2 needs a clean-checkout make signoff  next2
 ===============================  ===============================================  ==============

@@ -242,6 +242,10 @@ flat skew, slow and fast           75.7 and 62.3 ps (100)           met
 hold buffers                       3.89%, 1.57%, 5.09% (10%)        met
 =================================  ===============================  ======
 
+The top's whole sign-off run on next2 (so_top_16) gives SIGNOFF PASS, with
+setup +6.2 ps at the slow corner and hold +14.5 ps at the fast one; its
+clock checks hold the registers on port paths, not these windows.
+
 Release 1.1 had its pins at 248.8 to 250.6 ps and its top registers at
 443.8 to 497.6 ps from the edge, so the calibrated tree stage, the third
 attempt at the top's register window, missed it further. The misses stand

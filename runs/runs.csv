@@ -210,3 +210,4 @@ so_elig_19,ats_elig,signoff (next2): SIGNOFF PASS,0.0035,,0.0058,0,0,2148.9,,clo
 next2,ats_top,6_final (calibrated tree stage with a second look; ECO: 4 Vt swaps for setup; west pins 262.8 to 264.5 ps),0.0065,,0.0145,0,0,1860.5,,clock_budgets.rst
 own_12,all,own checks of next2: scan; targets; four-state; insertion; skew; hold buffers pass; clock windows and flat budgets fail,,,,,,,,clock_budgets.rst
 flat_17,all,own flat timing of next2 (slack met; pin budgets of three partitions and u_slice0 rel_handle[3] -20.9 ps missed),0.0035,,0.0042,,,,,clock_budgets.rst
+so_top_16,ats_top,signoff (next2): SIGNOFF PASS,0.0062,,0.0145,0,0,1862.3,,clock_budgets.rst

@@ -19,9 +19,10 @@ the spine and the channels.
 **Status: release 1.1, signed off at commit 86262a9.** The sign-off
 command gives SIGNOFF PASS on all three levels, in whole runs and with the
 release bars, and the project's own checks passed on every item of that
-release. Release 1.2 is not declared. Its partitions are signed off, but
-its top misses the clock windows of its partition pins and registers, and
-no clean-checkout build of one commit has been run for it (below). The
+release. Release 1.2 is not declared. The next layouts give SIGNOFF PASS
+on all three levels in whole runs, but the top misses the clock windows of
+its partition pins and registers in the project's own checks, and no
+clean-checkout build of one commit has been run for it (below). The
 views under `handoff/` are those of the next layouts (build `next2`);
 release 1.1's are at commit 86262a9. How releases 1.0 and 1.1 were built,
 and at which commit each run ran, is set out in the run record "Release
@@ -78,19 +79,19 @@ come from the clock report of run 8e94a02.
 
 | Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | see below |
-| Setup, slow | +10.7 ps | +3.5 ps | +6.5 ps after the ECO stage (flow) |
-| Hold, fast | +4.2 ps | +5.8 ps | +14.5 ps (flow) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (`so_top_16`) |
+| Setup, slow | +10.7 ps | +3.5 ps | +6.2 ps |
+| Hold, fast | +4.2 ps | +5.8 ps | +14.5 ps |
 | Clock spread inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps | |
 | Partition pins (240 to 250 ps) | 248.7 to 263.0 ps | 264.5 ps | missed on the west leg |
 | Top registers (467 to 487 ps) | | | 446.4 to 519.3 ps, missed |
 | Insertion, flat skew | | | 540.2 ps derated; 75.7 ps slow, 62.3 ps fast |
-| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | |
+| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | 30 of 30, 20 of 20 |
+| IR drop, power | 0.63% | 0.59% | 1.91%, 279.2 mW |
 
 The own checks on next2 (own_12) pass scan shift on all 93 chains, the
 targets, insertion, skew and hold buffers, and fail the clock windows and
-the flat budgets listed below. The top's whole sign-off run on next2 had
-not finished when this commit was made.
+the flat budgets listed below.
 
 ## Closed and open
 
@@ -107,8 +108,8 @@ Closed:
 - constraints by level and mode with the clock budgets (design review item P3)
 - synthesis to GDS of every level from a clean checkout, with an equivalence
   gate before every detailed route and an ECO stage after it
-- SIGNOFF PASS on all three levels of release 1.1, and on the next layouts
-  of both partitions
+- SIGNOFF PASS on all three levels of release 1.1, and in whole runs on
+  all three levels of the next layouts
 - timing models that give the block's insertion as their clock tree paths,
   checked against the clock report by `make handoff` (run record "Hand-off
   views: clock tree paths of the block")
