@@ -225,8 +225,9 @@ release-top:
 	signoff run signoff/ats_top.toml --release --out $(BUILD)/release/ats_top -j $(SIGNOFF_JOBS)
 
 # README picture, reduced from the routed top's picture
+README_IMAGE ?= doc/images/ats_top_routed.png
 readme-image: final-image-top
-	magick $(BUILD)/ats_top/ats_top_routed.png -resize 800x -colors 32 PNG8:doc/images/ats_top_routed.png
+	magick $(BUILD)/ats_top/ats_top_routed.png -resize 800x -colors 32 PNG8:$(README_IMAGE)
 
 # Specification pictures, reduced from the routed partitions' pictures. Each
 # fits a 600 px square, since u_elig stands 2.7 times as high as it is wide.

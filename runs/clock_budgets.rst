@@ -252,3 +252,42 @@ attempt at the top's register window, missed it further. The misses stand
 in ``signoff/pending``. The next attempt would take the post-repair route's
 shift into the aim, or look at the taps again after the route's repair,
 and let the ECO stage's pin trim speed a late pin by SLVT.
+
+4 Report excerpts
+=================
+
+The partitions' ECO stages on next2 (``10_eco.log``)::
+
+    trim: 171 branches, sinks 502.5 to 549.1 ps, spread 46.6 ps
+    trim: 16 swaps, sinks 509.7 to 543.4 ps, spread 33.7 ps (46.6 ps before)
+    eco: nothing to repair
+    trim: 37 branches, sinks 456.1 to 498.0 ps, spread 41.9 ps
+    trim: 3 swaps, sinks 472.3 to 498.0 ps, spread 25.7 ps (41.9 ps before)
+    eco: after    slow setup 3.5 hold 24.0  fast setup 175.6 hold 5.8
+
+The top's ECO stage on next2 (``5_4_eco.log``), where the pin trim finds
+nothing to slow and four Vt swaps repair setup without a route::
+
+    eco: u_elig    pin 259.8 ps to 259.8 ps (fast 168.4 ps), aim 245.0 ps, RVT on none
+    eco: u_slice1  pin 243.5 ps to 243.5 ps (fast 146.4 ps), aim 245.0 ps, RVT on none
+    eco: 4 Vt swaps on the routed database
+    eco: swapped  slow setup 6.5 hold 18.2  fast setup 196.9 hold 14.5
+
+The clock report of run 8e94a02::
+
+    clock: FAIL budget pin u_elig 264.5 ps (clock_pins)
+    clock: FAIL budget sinks u_slice0 474.1 to 516.6 ps (clock_partition_sinks)
+    clock: FAIL budget top registers 446.4 to 519.3 ps (clock_top_registers)
+
+The whole sign-off runs of next2::
+
+    SIGNOFF PASS ats_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ats_elig: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ats_top: 31 passed; not applicable: frozen, antenna, faults
+
+.. figure:: ../doc/images/ats_top_next_routed.png
+   :alt: routed top of build next2
+
+   The routed top of build next2 (so_top_16), reduced by ``make
+   readme-image README_IMAGE=doc/images/ats_top_next_routed.png``. The
+   README keeps the picture of release 1.1.
