@@ -85,12 +85,21 @@ eco_report before
 # reads them) against the 245 ps that the partitions' SDC gives as the
 # clock's source latency, the west three 10 ps before the east two.
 # Each pin is trimmed here towards that latency by Vt. Every buffer on a
-# pin's own branch (its driver and the pad stages that feed nothing
-# else) may go from LVT to RVT, which has the same footprint, so no wire
-# changes. On that top RVT added 6.3 to 9.0 ps a stage at the slow corner
-# and 1.7 to 4.1 ps at the fast one (probe pin_trim). Of the choices on
-# each branch, the one that brings the pin nearest its aim is kept, the
-# fewest swaps on a tie. RVT is slower only, so a late pin stays.
+# pin's own branch (its driver and the pad stages that feed nothing else)
+# may take the LVT, RVT or SLVT cell of its size, which share one
+# footprint, so no wire changes. On that top RVT added 6.3 to 9.0 ps a
+# stage at the slow corner and 1.7 to 4.1 ps at the fast one (probe
+# pin_trim). Of the choices on each branch, the one that brings the pin
+# nearest its aim is kept, the fewest changed cells on a tie.
+#
+# The pin is read as the clock report reads it: the late rising arrival at
+# the slow corner without derates, counted from the clock edge with the
+# boundary driver of clk, because the partitions' SDC gives the 245 ps as a
+# source latency from that edge (specification, section 6). Build next2
+# aimed the trim midway between early and late with derates, which lies 4.7
+# to 5.6 ps below that figure, and could only slow a pin: its west pins
+# stayed at 262.8 to 264.5 ps in the clock report of run 8e94a02, where
+# this trim read 257.3 to 259.8 ps.
 proc partition_latency {} {
   set file [file normalize $::env(TOP_FLOW)/../../constraints/ats_partition.sdc]
   set channel [open $file]
@@ -124,55 +133,83 @@ proc pin_branch {partition} {
   return $branch
 }
 
+# Late rising arrival in ps at the slow corner, with the derates unset
+proc latest_arrival {pins} {
+  set ends [find_timing_paths -to $pins -unconstrained -path_delay max -corner slow \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "eco: no clock arrival at [llength $pins] pins"
+  }
+  return [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]
+}
+
 proc trim_partition_pin {partition aim} {
   set db [ord::get_db]
   set cells {}
   foreach inst [pin_branch $partition] {
     set master [[$inst getMaster] getName]
-    if {[string match *_ASAP7_75t_L $master]} {
-      lappend cells [list $inst $master [regsub {_L$} $master _R]]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
+      set choices [list $master]
+      foreach other {L R SL} {
+        if {$other ne $vt && [$db findMaster $stem$other] ne "NULL"} {
+          lappend choices $stem$other
+        }
+      }
+      lappend cells [list $inst $choices]
     }
   }
-  sta::worst_slack_cmd max
-  set before [clock_arrival $partition/clk slow]
+  set pin [get_pins $partition/clk]
+  set before [latest_arrival $pin]
+  # Every combination, counted in mixed radix; choice 0 is the cell as
+  # routed
+  set total 1
+  foreach cell $cells { set total [expr {$total * [llength [lindex $cell 1]]}] }
   set best 0
   set best_miss [expr {abs($before - $aim)}]
   set best_count 0
-  set count [llength $cells]
-  for {set choice 1} {$choice < (1 << $count)} {incr choice} {
-    set swaps 0
-    for {set k 0} {$k < $count} {incr k} {
-      lassign [lindex $cells $k] inst low high
-      $inst swapMaster [$db findMaster [expr {($choice >> $k) & 1 ? $high : $low}]]
-      incr swaps [expr {($choice >> $k) & 1}]
+  for {set choice 1} {$choice < $total} {incr choice} {
+    set rest $choice
+    set changed 0
+    foreach cell $cells {
+      lassign $cell inst choices
+      set index [expr {$rest % [llength $choices]}]
+      set rest [expr {$rest / [llength $choices]}]
+      $inst swapMaster [$db findMaster [lindex $choices $index]]
+      if {$index} { incr changed }
     }
-    sta::worst_slack_cmd max
-    set miss [expr {abs([clock_arrival $partition/clk slow] - $aim)}]
-    if {$miss < $best_miss - 0.05 || (abs($miss - $best_miss) <= 0.05 && $swaps < $best_count)} {
+    set miss [expr {abs([latest_arrival $pin] - $aim)}]
+    if {$miss < $best_miss - 0.05 || (abs($miss - $best_miss) <= 0.05 && $changed < $best_count)} {
       set best $choice
       set best_miss $miss
-      set best_count $swaps
+      set best_count $changed
     }
   }
   set names {}
-  for {set k 0} {$k < $count} {incr k} {
-    lassign [lindex $cells $k] inst low high
-    $inst swapMaster [$db findMaster [expr {($best >> $k) & 1 ? $high : $low}]]
-    if {($best >> $k) & 1} { lappend names [$inst getName] }
+  set rest $best
+  foreach cell $cells {
+    lassign $cell inst choices
+    set index [expr {$rest % [llength $choices]}]
+    set rest [expr {$rest / [llength $choices]}]
+    $inst swapMaster [$db findMaster [lindex $choices $index]]
+    if {$index} {
+      lappend names "[$inst getName] [regsub {^.*_ASAP7_75t_} [lindex $choices 0] {}]>[regsub {^.*_ASAP7_75t_} [lindex $choices $index] {}]"
+    }
   }
-  sta::worst_slack_cmd max
-  puts [format "eco: %-9s pin %.1f ps to %.1f ps (fast %.1f ps), aim %.1f ps, RVT on %s" $partition \
-    $before [clock_arrival $partition/clk slow] [clock_arrival $partition/clk fast] $aim \
-    [expr {[llength $names] ? [join $names ", "] : "none"}]]
+  puts [format "eco: %-9s pin %.1f ps to %.1f ps, aim %.1f ps, %s" $partition \
+    $before [latest_arrival $pin] $aim [expr {[llength $names] ? [join $names ", "] : "no change"}]]
   return [llength $names]
 }
 
+# The trim reads the pins without derates; the constraints are read again
+# after it
 set aim [partition_latency]
 set trims 0
+unset_timing_derate
 foreach partition {u_elig u_slice0 u_slice1 u_slice2 u_slice3} {
   incr trims [trim_partition_pin $partition $aim]
 }
-puts "eco: $trims partition clock buffers swapped to RVT"
+read_constraints
+puts "eco: $trims partition clock buffers changed Vt"
 eco_report pins
 
 # ------------------------------------------------------------ top register taps
