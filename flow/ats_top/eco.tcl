@@ -133,9 +133,11 @@ proc pin_branch {partition} {
   return $branch
 }
 
-# Late rising arrival in ps at the slow corner, with the derates unset
+# Late rising arrival in ps at the slow corner, read with the derates unset.
+# The rising edge is named, since the latest arrival over both edges is the
+# falling one, half a period later.
 proc latest_arrival {pins} {
-  set ends [find_timing_paths -to $pins -unconstrained -path_delay max -corner slow \
+  set ends [find_timing_paths -rise_to $pins -unconstrained -path_delay max -corner slow \
     -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     error "eco: no clock arrival at [llength $pins] pins"
