@@ -369,6 +369,172 @@ if {[eco_misses] > $misses_before} {
 puts [format "eco: partitions' earliest sink %.1f ps, %d tap buffers swapped to RVT" \
   $partition_earliest [llength $lifted]]
 
+# ------------------------------------------------------------ top register centring
+# The tree stage aims the top's registers at the partitions' source latency
+# plus the 232 ps that the partitions take to their sinks (477 ps from the
+# clock edge, specification section 6), but on build next2 the mean of the
+# registers below a tap lay from 12.1 ps before to 25.4 ps after it in the
+# extracted route (run record "Clock tree: branch trims and a calibrated
+# aim", section 3.2), and the latest top register, 519.3 ps, was the
+# latest sink of the block. Each region tap and clock gate tap is moved
+# towards that aim here by the Vt of its own branch (the tap and the pad
+# stages that feed nothing else), which changes no wire. A register tap
+# may go either way; a clock gate tap only earlier, since the gated
+# registers at the spine take the slices' outputs and a later gate tap
+# took their hold outside past the slices' budget (above). No tap's
+# earliest register may come before the partitions' earliest sink with
+# the 5 ps above. A tap's registers are read midway between early and
+# late at the slow corner without derates, and each choice is judged by
+# the shift at one of them; of choices within 0.5 ps of the nearest,
+# the fewest changed cells are kept. Taps within 2.5 ps of the aim stay.
+# Where the swaps leave the top with a timing miss that it did not have,
+# they are undone.
+
+# The named tap above a register: its region tap or clock gate tap
+proc named_tap {inst} {
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set up [$driver getInst]
+    if {[regexp {^clock_(tap|gates)_} [$up getName]]} { return $up }
+    set input [$up findITerm A]
+    if {$input eq "NULL"} { set input [$up findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Earliest, mean and latest rising arrival over the pins at the slow
+# corner, each midway between early and late as the port budgets count it
+# (clock_arrivals.tcl)
+proc register_window {pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival [get_full_name $pin] slow]
+    if {$time eq ""} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    lappend times $time
+  }
+  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]]
+}
+
+proc centre_tap {tap pins aim floor either_way} {
+  set db [ord::get_db]
+  set cells {}
+  foreach inst [tap_branch $tap] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
+      set choices [list $master]
+      foreach other {L R SL} {
+        if {$other ne $vt && [$db findMaster $stem$other] ne "NULL"} {
+          lappend choices $stem$other
+        }
+      }
+      lappend cells [list $inst $choices]
+    }
+  }
+  lassign [register_window $pins] earliest mean latest
+  # Each choice is judged at one register below the tap, since a timing
+  # end point is read without a search over the whole design. A branch of
+  # next2 holds 5 to 15 cells, and an incremental update takes a third of
+  # a second, so each cell's other Vt is read alone and a choice is judged
+  # by the sum of its cells' shifts. The tap and the seven pad stages next
+  # to it are tried (6,561 choices), which reach some 25 ps either way.
+  set cells [lrange $cells 0 7]
+  set output [lindex $pins 0]
+  set reference [latest_arrival $output]
+  set shifts {}
+  foreach cell $cells {
+    lassign $cell inst choices
+    set row [list 0.0]
+    foreach master [lrange $choices 1 end] {
+      $inst swapMaster [$db findMaster $master]
+      lappend row [expr {[latest_arrival $output] - $reference}]
+    }
+    $inst swapMaster [$db findMaster [lindex $choices 0]]
+    lappend shifts $row
+  }
+  set total 1
+  foreach cell $cells { set total [expr {$total * [llength [lindex $cell 1]]}] }
+  set best 0
+  set best_miss [expr {abs($mean - $aim)}]
+  set best_count 0
+  for {set choice 1} {$choice < $total} {incr choice} {
+    set rest $choice
+    set changed 0
+    set shift 0.0
+    foreach cell $cells row $shifts {
+      set index [expr {$rest % [llength [lindex $cell 1]]}]
+      set rest [expr {$rest / [llength [lindex $cell 1]]}]
+      set shift [expr {$shift + [lindex $row $index]}]
+      if {$index} { incr changed }
+    }
+    if {(!$either_way && $shift > 0) || $earliest + $shift < $floor} continue
+    set miss [expr {abs($mean + $shift - $aim)}]
+    if {$miss < $best_miss - 0.5 || (abs($miss - $best_miss) <= 0.5 && $changed < $best_count)} {
+      set best $choice
+      set best_miss $miss
+      set best_count $changed
+    }
+  }
+  set names {}
+  set swapped {}
+  set rest $best
+  foreach cell $cells {
+    lassign $cell inst choices
+    set index [expr {$rest % [llength $choices]}]
+    set rest [expr {$rest / [llength $choices]}]
+    $inst swapMaster [$db findMaster [lindex $choices $index]]
+    if {$index} {
+      lappend names "[$inst getName] [regsub {^.*_ASAP7_75t_} [lindex $choices 0] {}]>[regsub {^.*_ASAP7_75t_} [lindex $choices $index] {}]"
+      lappend swapped [list $inst [lindex $choices 0]]
+    }
+  }
+  lassign [register_window $pins] after_earliest after_mean after_latest
+  puts [format "eco: %-24s %4d registers, %.1f to %.1f ps (mean %.1f) to %.1f to %.1f ps (mean %.1f), %s" \
+    [$tap getName] [llength $pins] $earliest $latest $mean $after_earliest $after_latest $after_mean \
+    [expr {[llength $names] ? [join $names ", "] : "no change"}]]
+  return $swapped
+}
+
+set misses_before [eco_misses]
+unset_timing_derate
+set register_aim [expr {[partition_latency] + 232.0}]
+set tap_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+  set tap [named_tap $inst]
+  if {$tap ne ""} {
+    dict lappend tap_pins [$tap getName] [get_pins [$inst getName]/CLK]
+  }
+}
+set centred {}
+foreach name [lsort [dict keys $tap_pins]] {
+  set pins [dict get $tap_pins $name]
+  lassign [register_window $pins] earliest mean latest
+  if {abs($mean - $register_aim) <= 2.5} continue
+  lappend centred {*}[centre_tap [$block findInst $name] $pins $register_aim $tap_aim \
+    [string match clock_tap_* $name]]
+}
+read_constraints
+if {[eco_misses] > $misses_before} {
+  foreach entry $centred {
+    lassign $entry inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "eco: the centring swaps left a timing miss, [llength $centred] undone"
+  set centred {}
+  read_constraints
+}
+puts [format "eco: top registers aimed at %.1f ps, %d tap buffers changed Vt" $register_aim [llength $centred]]
+
 # No router has watched this session yet, so the swaps are made on the
 # database as read and written out for the steps below
 write_db $build/5_4_trim.odb
