@@ -184,10 +184,15 @@ SIGNOFF PASS again (so_slice_12, so_elig_18, so_top_15).
        Vt and give 33.7 ps (slice) and 25.2 ps (eligibility) at sign-off
        (so_slice_13, so_elig_19). The top's next tree stage aims on
        corrected global-route arrivals, and its routed layout (build
-       next2, clock report of run 8e94a02) misses the west pins (262.8
+       next2, clock report of run 8e94a02) missed the west pins (262.8
        to 264.5 ps) and the top's registers (446.4 to 519.3 ps from the
-       clock edge), listed in ``signoff/pending`` (run record "Clock
-       tree: branch trims and a calibrated aim").
+       clock edge) (run record "Clock tree: branch trims and a calibrated
+       aim"). Its ECO stage now reads the pins as the clock report does
+       and centres the top's taps by Vt: on build next3 (clock report of
+       run 62934e4) the pins lie at 245.7 to 247.2 ps and every partition
+       sink within 452 to 502 ps, and the top's registers at 446.4 to
+       499.6 ps stay open in ``signoff/pending`` (run record "Top: ECO
+       trims in the clock report's frame (next3)").
    * - R10
      - The bucket-empty rewrite ignored the 1 ns group rule. With two
        schedulers of one group at 1 ns per byte, a burst duration of

@@ -155,19 +155,20 @@ and nothing in the block is asynchronous. The latencies at the slow corner
 are listed below against the budgets of the Kalij-ATS specification,
 section 6, for release 1.1 (clock report of run 22ea386, run record "Top:
 clock trims by Vt after the route") and for the next layouts whose views
-are committed (build next2, clock report of run 8e94a02). Pins count from
-the clock edge and the other figures from the cells on the ``clk`` net.
+are committed (build next3, clock report of run 62934e4, run record "Top:
+ECO trims in the clock report's frame (next3)"). Pins count from the clock
+edge and the other figures from the cells on the ``clk`` net.
 
 =================================  ===================  ==========================  ==========================
-Segment                            Budget               Release 1.1                 Next layouts
+Segment                            Budget               Release 1.1                 Next layouts (next3)
 =================================  ===================  ==========================  ==========================
-``clk`` edge to partition pins     245 ps within 10 ps  248.8 to 250.6 ps           248.7 to 264.5 ps
-``clk`` port to the top's sinks    477 ps within 20 ps  436.1 to 488.0 ps,          438.8 to 509.7 ps,
-                                                        mean 461.8 ps               mean 483.4 ps
-partition registers from ``clk``   452 to 502 ps, by    436.4 to 510.3 ps           446.2 to 514.5 ps
+``clk`` edge to partition pins     245 ps within 10 ps  248.8 to 250.6 ps           245.7 to 247.2 ps
+``clk`` port to the top's sinks    477 ps within 20 ps  436.1 to 488.0 ps,          438.8 to 490.1 ps,
+                                                        mean 461.8 ps               mean 469.0 ps
+partition registers from ``clk``   452 to 502 ps, by    436.4 to 510.3 ps           444.5 to 498.5 ps
                                    the two segments
-``clk`` to any sink                at most 595 ps       535.8 ps with derates       540.2 ps with derates
-flat skew                          at most 100 ps       74.2 ps (fast 55.2 ps)      75.7 ps (fast 62.3 ps)
+``clk`` to any sink                at most 595 ps       535.8 ps with derates       523.4 ps with derates
+flat skew                          at most 100 ps       74.2 ps (fast 55.2 ps)      59.7 ps (fast 57.6 ps)
 =================================  ===================  ==========================  ==========================
 
 The port budgets of section 4 count from the mean clock arrival at the top's
@@ -369,15 +370,16 @@ File                                        Content                             
 ``clock_report.rst``                        insertion, flat skew, partition pins, hold buffers  yes
 ==========================================  ==================================================  =========
 
-The committed views are those of the next layouts (build next2). The
-partitions' views are signed off by the whole runs ``so_slice_13`` and
-``so_elig_19``, whose rebuilt checks show them equal to that build. The
-top's views and the clock report (run 8e94a02) come from the top built on
-those partitions, whose whole run ``so_top_16`` gives SIGNOFF PASS as well,
-and which misses the clock windows listed below in the project's own
-checks. The views of release 1.1, signed off in every level,
-are those of commit 86262a9. Every timing figure that passes through an
-SRAM rests on the kit's typical-only SRAM views and is an estimate.
+The committed views are those of the next layouts (build next3). The
+partitions' views are those of build next2, signed off by the whole runs
+``so_slice_13`` and ``so_elig_19``, whose rebuilt checks show them equal to
+that build. The top's views and the clock report (run 62934e4) come from
+next2's routed top taken again through the new ECO stage; its sign-off
+timing group passes (run ``next3_timing``), and in the project's own
+checks it misses only the top registers' window. The views of release
+1.1, signed off in every level, are those of commit 86262a9. Every timing
+figure that passes through an SRAM rests on the kit's typical-only SRAM
+views and is an estimate.
 
 9 Open items
 ============
@@ -388,11 +390,7 @@ The open items that concern integration are listed below. ``README.md`` and
 ===============================  ===============================================  ==============
 Item                             Figure                                           Run
 ===============================  ===============================================  ==============
-partition clock pins             262.8 to 264.5 ps on the west leg against 240    clock report
-                                 to 250 ps                                        of 8e94a02
-partition registers              up to 516.6 ps from the clock edge against       clock report
-                                 502 ps                                           of 8e94a02
-top's own registers              446.4 to 519.3 ps from the clock edge against    clock report
-                                 467 to 487 ps                                    of 8e94a02
-no clean build                   release 1.2 needs a clean-checkout make signoff  next2
+top's own registers              446.4 to 499.6 ps from the clock edge against    clock report
+                                 467 to 487 ps                                    of 62934e4
+no clean build                   release 1.2 needs a clean-checkout make signoff  next3
 ===============================  ===============================================  ==============

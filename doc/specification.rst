@@ -531,44 +531,37 @@ them (``flow/ats_top/clock_corrections.tcl``). Its leaves are aimed at 477 ps
 and the partition pins at 245 ps. After padding it routes the padded tree
 again and moves each tap that lies more than half a pad stage off the aim.
 
-The routed block delivers the figures below (clock report of run 22ea386,
-on the release build's routed levels with the top's clock trimmed after
-the route; slow corner unless marked fast). The tree stage aims the pins
-on global-route estimates, which put the west leg's three pins 14 to
-18 ps late of where they were routed (run record "Top: clock trims by Vt
-after the route"). The top's ECO stage therefore trims each pin towards
-245 ps, and lifts each register tap of the top whose earliest register
-would come before the partitions' earliest sink, by LVT-to-RVT swaps on
-their own branches. Before the trims the pins lay at 233.3 to 243.7 ps
-(clock report of run a605381).
+The tree stage's aims land up to 25 ps off after the route, because its
+own global routes come out 10 to 20 ps earlier than the route of the design
+repaired after it (run record "Clock tree: branch trims and a calibrated
+aim"). The top's ECO stage therefore trims each partition pin towards 245
+ps, read as the clock report reads it, and moves each region tap and clock
+gate tap towards 477 ps, by swaps among LVT, RVT and SLVT on their own
+branches, which move no wire (run record "Top: ECO trims in the clock
+report's frame (next3)"). Before the trims the west pins lay at 261.4 to
+264.4 ps and the taps' register means at 464.6 to 502.1 ps.
+
+The routed block delivers the figures below (clock report of run 62934e4,
+build next3; slow corner without derates unless marked):
 
 =================================  ==========================================
 Segment                            Delivered
 =================================  ==========================================
-``clk`` edge to partition pins     248.8 to 250.6 ps, 1.8 ps apart
-``clk`` port to any sink           510.3 ps, 535.8 ps with derates
-flat skew                          74.2 ps (121.5 ps derated), fast 55.2 ps
-                                   (83.9 ps derated)
-top registers                      436.1 to 488.0 ps, mean 461.8 ps
-partition registers                436.4 to 510.3 ps, means 471.8 to 473.0 ps
+``clk`` edge to partition pins     245.7 to 247.2 ps, 1.5 ps apart
+partition sinks from the edge      458.0 to 500.6 ps
+spread inside each partition       33.6 ps (slices), 25.4 ps (``u_elig``)
+partition types' mean insertion    236.5 and 235.0 ps, 1.5 ps apart
+top registers from the edge        446.4 to 499.6 ps
+``clk`` port to any sink           498.5 ps, 523.4 ps with derates
+flat skew                          59.7 ps (106.6 ps derated), fast 57.6 ps
+                                   (86.8 ps derated)
 =================================  ==========================================
 
-The top's registers miss the 467 to 487 ps of the budget, and those
-behind the spine's clock gate taps come 0.3 ps before the partitions'
-earliest sink.
-
-Inside the slice the sign-off spread is 53.6 ps (run so_slice_11), above
-the 40 ps of the table.
-
-The next layouts (build next2, clock report of run 8e94a02) meet the spread
-inside each partition, 33.6 ps in the slices and 25.4 ps in the eligibility
-partition, with the two types' mean insertion 1.2 ps apart, and keep
-insertion (540.2 ps with derates) and flat skew (75.7 ps, fast 62.3 ps)
-within their limits. Their top misses the pin window on the west leg
-(262.8 to 264.5 ps) and the register window (446.4 to 519.3 ps from the
-clock edge), because the tree stage's own global routes come out 10 to 20
-ps earlier than the route of the design repaired after it (run record
-"Clock tree: branch trims and a calibrated aim").
+Every budget of the first table is met but the top's registers, which
+miss the 467 to 487 ps window: the 50 registers below ``clock_tap_middle``
+spread over 39 ps from the leaf branches below that tap, and the window
+is asked of the tree stage, before any trim (``signoff/pending``:
+``clock_top_registers``, with four attempts).
 
 The slice's SRAM path sets the period. Read data passes the bypass select,
 three 32-bit compares and the entry select to the next level's read address and

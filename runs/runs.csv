@@ -211,3 +211,10 @@ next2,ats_top,6_final (calibrated tree stage with a second look; ECO: 4 Vt swaps
 own_12,all,own checks of next2: scan; targets; four-state; insertion; skew; hold buffers pass; clock windows and flat budgets fail,,,,,,,,clock_budgets.rst
 flat_17,all,own flat timing of next2 (slack met; pin budgets of three partitions and u_slice0 rel_handle[3] -20.9 ps missed),0.0035,,0.0042,,,,,clock_budgets.rst
 so_top_16,ats_top,signoff (next2): SIGNOFF PASS,0.0062,,0.0145,0,0,1862.3,,clock_budgets.rst
+eco_t1,ats_top,5_4_eco on next2's route at 4c15b0c: pin trim read the falling edge (838.2 ps) and swapped every pin branch to SLVT; stopped,,,,,,,,top_eco_centring.rst
+eco_t2,ats_top,5_4_eco at bce6691 plus register centring trying every Vt combination with a full timing read: no tap finished in 15 minutes; stopped (twice),,,,,,,,top_eco_centring.rst
+b0,all,clean checkout of 4c15b0c into an empty folder (partitions only): stopped in the slice's detailed route; ats_elig equal to next2 file by file to GDS and views; the slice up to global route,,,,,,,,top_eco_centring.rst
+next3,ats_top,6_final (next2's route; ECO pin trim in the clock report's frame and register centring by Vt; 11 Vt swaps for setup),0.0023,,0.0039,0,0,,,top_eco_centring.rst
+own_13,all,own checks of next3: scan; flat timing and partition budgets; clock report; targets; four-state pass; top registers 446.4 to 499.6 ps open (pending),,,,,,,,top_eco_centring.rst
+flat_18,all,own flat timing of next3 (slack met; every partition budget met),0.0027,,0.0042,,,,,top_eco_centring.rst
+next3_timing,ats_top,signoff --only timing (next3),,,,,,,,top_eco_centring.rst

@@ -19,14 +19,13 @@ the spine and the channels.
 **Status: release 1.1, signed off at commit 86262a9.** The sign-off
 command gives SIGNOFF PASS on all three levels, in whole runs and with the
 release bars, and the project's own checks passed on every item of that
-release. Release 1.2 is not declared. The next layouts give SIGNOFF PASS
-on all three levels in whole runs, but the top misses the clock windows of
-its partition pins and registers in the project's own checks, and no
-clean-checkout build of one commit has been run for it (below). The
-views under `handoff/` are those of the next layouts (build `next2`);
-release 1.1's are at commit 86262a9. How releases 1.0 and 1.1 were built,
-and at which commit each run ran, is set out in the run record "Release
-provenance: builds, runs and commits".
+release. Release 1.2 is not declared. The next layouts (build `next3`)
+meet every clock budget but the top registers' window in the project's own
+checks, which stays open after four attempts, and their clean-checkout
+build is not finished (below). The views under `handoff/` are those of
+the next layouts; release 1.1's are at commit 86262a9. How releases 1.0
+and 1.1 were built, and at which commit each run ran, is set out in the
+run record "Release provenance: builds, runs and commits".
 
 ## Targets and results
 
@@ -70,28 +69,33 @@ SRAM or partition view are estimates.
 ## Next layouts
 
 Build `next2` built the partitions from a clean clone of commit 50831b3 and
-the top at 4a0a5ce (nothing that the partitions are built from changed in
-between). Cells are mirrored in a fixed order, the partitions trim their
-routed clock branches by Vt swaps in the ECO stage, and the top's tree
-stage aims on global-route arrivals corrected by the last routed top (run
-record "Clock tree: branch trims and a calibrated aim"). The clock figures
-come from the clock report of run 8e94a02.
+the top at 4a0a5ce. Cells are mirrored in a fixed order, the partitions
+trim their routed clock branches by Vt swaps in the ECO stage, and the
+top's tree stage aims on global-route arrivals corrected by the last routed
+top (run record "Clock tree: branch trims and a calibrated aim"). Build
+`next3` takes next2's routed top through a new ECO stage, which trims the
+partition pins as the clock report reads them and centres the top's
+register taps by Vt (run record "Top: ECO trims in the clock report's
+frame (next3)"). The clock figures come from the clock report of run
+62934e4, the sign-off figures from the whole runs of next2 and the timing
+group of next3.
 
-| Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top |
+| Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top (next3) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (`so_top_16`) |
-| Setup, slow | +10.7 ps | +3.5 ps | +6.2 ps |
-| Hold, fast | +4.2 ps | +5.8 ps | +14.5 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | timing group passes, setup +2.7 ps, hold +6.3 ps (`next3_timing`); next2 whole run SIGNOFF PASS (`so_top_16`) |
+| Setup, slow | +10.7 ps | +3.5 ps | +2.3 ps (final report); flat +2.7 ps |
+| Hold, fast | +4.2 ps | +5.8 ps | +11.7 ps (final report); flat +4.2 ps |
 | Clock spread inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps | |
-| Partition pins (240 to 250 ps) | 248.7 to 263.0 ps | 264.5 ps | missed on the west leg |
-| Top registers (467 to 487 ps) | | | 446.4 to 519.3 ps, missed |
-| Insertion, flat skew | | | 540.2 ps derated; 75.7 ps slow, 62.3 ps fast |
-| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | 30 of 30, 20 of 20 |
-| IR drop, power | 0.63% | 0.59% | 1.91%, 279.2 mW |
+| Partition pins (240 to 250 ps) | 245.7 to 247.2 ps | 246.6 ps | met |
+| Partition sinks (452 to 502 ps) | 458.0 to 500.6 ps | 462.3 to 496.8 ps | met |
+| Top registers (467 to 487 ps) | | | 446.4 to 499.6 ps, missed |
+| Insertion, flat skew | | | 523.4 ps derated; 59.7 ps slow, 57.6 ps fast |
+| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | next2: 30 of 30, 20 of 20 |
 
-The own checks on next2 (own_12) pass scan shift on all 93 chains, the
-targets, insertion, skew and hold buffers, and fail the clock windows and
-the flat budgets listed below.
+The own checks on next3 (own_13) pass scan shift on all 93 chains, flat
+timing with every partition budget, the clock report's budgets but the top
+registers, the targets and the four-state reset check, and end OPEN on
+that one budget, which `signoff/pending` lists.
 
 ## Closed and open
 
@@ -119,27 +123,21 @@ Closed:
   eligibility partition and on the slice up to global route
 - the slice's inside clock spread: 33.7 ps at sign-off against 40 ps, and
   the partition types' mean insertion 1.2 ps apart
+- the partition pins (245.7 to 247.2 ps) and sinks (458.0 to 500.6 ps)
+  within their windows, and flat timing with every partition budget met,
+  on next3, whose ECO stage reads the pins as the clock report does
 - CI (.ci/run with HOME unset) on a clean clone
 
 Open:
 
-- Release 1.2: the top's clock windows below, then `make signoff` from a
-  clean checkout of the release commit, twice and equal file by file.
-- The partition pins and sinks (`signoff/pending`: `clock_pins`,
-  `clock_partition_sinks`). On next2 the west pins arrive at 262.8 to
-  264.5 ps against 240 to 250 ps, so the partitions' sinks reach 516.6 ps
-  against 502 ps. The tree stage's aims land 12 to 15 ps late there, and
-  the ECO stage's pin trim can only slow a pin.
-- Flat timing across the next layouts (`flat_budgets`): slack is met in
-  both modes at both corners (setup +3.5 ps, fast hold +4.2 ps), but the
-  late west pins break the pin budgets of three partitions, and u_slice0's
-  `rel_handle[3]` holds -20.9 ps outside against -20 ps at the fast corner.
-- The top's own registers (`clock_top_registers`): 446.4 to 519.3 ps on
-  next2 and 443.8 to 497.6 ps in release 1.1, from the clock edge, against
-  467 to 487 ps. Three attempts missed: the ECO tap lift, the gate tap
-  lift and the calibrated tree stage. The corrections hold on the repaired
-  design's global route, but the tree stage's own routes come out 10 to 20
-  ps earlier than that one.
+- Release 1.2: `make signoff` from a clean checkout of the release commit,
+  twice and equal file by file.
+- The top's own registers (`clock_top_registers`): 446.4 to 499.6 ps on
+  next3 and 443.8 to 497.6 ps in release 1.1, from the clock edge, against
+  467 to 487 ps. Four attempts missed: the ECO tap lift, the gate tap
+  lift, the calibrated tree stage and the ECO's centring of every tap by
+  Vt. The registers below one tap (`clock_tap_middle`) spread over 39 ps,
+  and the budget asks for the window at the tree stage, before any trim.
 - Two clean builds of one commit equal up to GDS on every level: only the
   eligibility partition, and the slice up to global route, were compared.
 - Eligibility survivors 5, 95, 99 and 104 of the default mutant draw change
