@@ -218,3 +218,4 @@ next3,ats_top,6_final (next2's route; ECO pin trim in the clock report's frame a
 own_13,all,own checks of next3: scan; flat timing and partition budgets; clock report; targets; four-state pass; top registers 446.4 to 499.6 ps open (pending),,,,,,,,top_eco_centring.rst
 flat_18,all,own flat timing of next3 (slack met; every partition budget met),0.0027,,0.0042,,,,,top_eco_centring.rst
 next3_timing,ats_top,signoff --only timing (next3),,,,,,,,top_eco_centring.rst
+grt_probe,ats_top,probe on next2: tree-stage global route against a new and the held route of 5_2_repair and the extraction (the held routes agree within 1 ps; the calibration took a new route),,,,,,,,top_eco_centring.rst

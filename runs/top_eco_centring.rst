@@ -147,7 +147,45 @@ began, in the slice's detailed route. ``scripts/compare_builds.py`` finds
 its eligibility partition equal to next2 file by file up to GDS and views,
 and its slice up to global route.
 
-4 What was not done
+4 Tree stage: where its aims go wrong
+=====================================
+
+The record named above found the tree stage's own global routes 10 to 20
+ps earlier than the repaired design's. A probe on next2 (run grt_probe,
+two threads) timed five sessions at the slow corner: the tree stage's
+route settings on ``4_1_cts.odb`` (which gives the tree stage's logged
+pin arrivals again) and on ``4_2_cts_repair.odb``, the same settings on
+``5_2_repair.odb``, the routes that ``5_2_repair.odb`` holds without a new
+route, and the extraction of ``5_3_route``. The clock netlist is the same
+in all of them (807 nets, the same drivers and loads); the repair stage
+added about 1,120 cells, none on a clock net.
+
+=============================  ===============  ================  =========
+Route                          Against tree     Against           Mean error
+                               stage's route    extracted         of the aim
+=============================  ===============  ================  =========
+tree stage, ``4_1_cts``        0                +3.4 to +36.6 ps  
+new route of ``5_2_repair``    -2.5 to +8.4 ps                    4.3 ps
+routes held in ``5_2_repair``  within 1.0 ps                      1.5 ps
+=============================  ===============  ================  =========
+
+The routes that the repair stage used, and that the detailed router
+followed, agree with the tree stage's within 1 ps. Only a new global route
+of the repaired database differs: it puts the 171 um ``clock_trunk_cross``
+leg on M4 instead of M6 (+8 ps at the six east points) and detours two
+nets. ``clock_calibration.tcl`` takes that new route, so the correction
+table of release 1.1 was larger than the tree stage's real error (for
+``u_elig`` 20.0 ps against 8.4 ps, for the west taps 38 to 47 ps against
+26 to 37 ps), and next2's corrected arrivals at the pins and taps lay up
+to 17.5 ps before the extracted ones. The last column
+gives the mean error that each way of calibrating would have left on this
+build, measured on the same build, so a new layout carries its own
+route-to-route spread on top. Timing ``5_2_repair.odb`` on its held routes,
+without a new route, and writing the corrections again from this build is
+the next change to the tree stage. It changes the top's layout and was not
+made in this build.
+
+5 What was not done
 ===================
 
 - The tree stage (``flow/ats_top/cts.tcl``) still aims its pins and leaves
