@@ -531,10 +531,11 @@ them (``flow/ats_top/clock_corrections.tcl``). Its leaves are aimed at 477 ps
 and the partition pins at 245 ps. After padding it routes the padded tree
 again and moves each tap that lies more than half a pad stage off the aim.
 
-The tree stage's aims land up to 25 ps off after the route, because its
-own global routes come out 10 to 20 ps earlier than the route of the design
-repaired after it (run record "Clock tree: branch trims and a calibrated
-aim"). The top's ECO stage therefore trims each partition pin towards 245
+The tree stage's aims land up to 25 ps off after the route (run record
+"Clock tree: branch trims and a calibrated aim"), because its corrections
+were written from a new global route of the repaired release top, which
+differs from the routes that the detailed router follows (run record "Top:
+ECO trims in the clock report's frame (next3)", section 4). The top's ECO stage therefore trims each partition pin towards 245
 ps, read as the clock report reads it, and moves each region tap and clock
 gate tap towards 477 ps, by swaps among LVT, RVT and SLVT on their own
 branches, which move no wire (run record "Top: ECO trims in the clock
