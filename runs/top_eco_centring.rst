@@ -141,6 +141,20 @@ of its checks, with setup slack +2.7 ps and hold slack +6.3 ps over the
 top's 11,678 timed end points; the whole runs belong to the release
 build.
 
+The top's whole sign-off run on next3 (so_top_17) passes 30 checks and
+fails the record check alone: its setup slack of +2.7 ps lies 24.8 ps
+from the +27.5 ps of release 1.1 in ``runs/signoff.csv``, against a
+tolerance of 22.2 ps. The table is therefore written again from the whole
+runs of the next layouts (so_slice_13, so_elig_19, so_top_17) by
+``scripts/signoff_figures.py``.
+
+A clean checkout of fbf5684, the commit of next3's views, was built into
+an empty folder with ``make -j2 signoff`` beside a second one (runs b1
+and b2). The kernel stopped b1's slice detailed route for want of memory
+after 100 minutes, with two slice routes of 13 GB each and a top sign-off
+run on the machine. The table above also makes fbf5684 unfit as the
+release commit, since its whole top run would fail the record check.
+
 A clean checkout of 4c15b0c built into an empty folder (run b0,
 partitions only) ran beside next3 and was stopped when the release build
 began, in the slice's detailed route. ``scripts/compare_builds.py`` finds

@@ -37,7 +37,10 @@ runs `so_slice_11` and `so_elig_17` (release bars `rel_slice_2`,
 `so_top_14` (release bars `rel_top_6`, with the same figures), and the
 project's own checks on all three routed levels (`own_10`, with flat
 timing `flat_15` and the clock report of run 22ea386). Records are in
-`runs/`, sign-off figures in `runs/signoff.csv`. Timing is at the slow
+`runs/`. The sign-off figures that the command's record check compares, in
+`runs/signoff.csv`, are now those of the next layouts' whole runs
+(`so_slice_13`, `so_elig_19`, `so_top_17`), written by
+`scripts/signoff_figures.py`. Timing is at the slow
 corner with the 5% derates (10% on the typical-only SRAM views) and 35 ps
 of setup uncertainty, unless marked fast. Figures that pass through an
 SRAM or partition view are estimates.
