@@ -112,3 +112,33 @@ The eligibility partition's ECO stage, which trims three branches and
 repairs setup (-3.7 to +3.5 ps), gave the same log lines in both. The slice
 after its detailed route, and the top, were not compared, and two clean
 builds of one commit up to GDS on every level were not run.
+
+5 Partitions of a clean build of the views' commit
+==================================================
+
+A clean clone of fbf5684, the commit that holds next3's hand-off views,
+was built into an empty folder (run b2, ``make -j2 views-slice
+views-elig``, then the top). ``scripts/compare_builds.py`` gives every
+partition file equal to next2, built from a clean clone of 50831b3:
+
+=============  ====================================================  ======
+Level          Files                                                 Result
+=============  ====================================================  ======
+ats_slice      every stage from detailed placement to the final      equal
+               database, GDS, SPEF, netlist and the four views
+ats_elig       every stage from detailed placement to the final      equal
+               database, GDS, SPEF, netlist and the four views
+=============  ====================================================  ======
+
+The slice's detailed route took 7,082 s in b2 and 6,219 s in next2, at six
+threads, under different loads, and ended equal. The slice's ECO stage
+gave the same lines in both::
+
+    trim: 171 branches, sinks 502.5 to 549.1 ps, spread 46.6 ps
+    trim: 16 swaps, sinks 509.7 to 543.4 ps, spread 33.7 ps (46.6 ps before)
+    eco: nothing to repair
+
+So two builds from empty folders, of commits that change nothing the
+partitions are built from, agree on both partitions up to GDS and views,
+and the partitions' committed views are those that a clean build gives.
+The top of b2 had not finished when this record was written.
