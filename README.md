@@ -122,8 +122,8 @@ Closed:
   views: clock tree paths of the block")
 - cell mirroring in a fixed order in place of `optimize_mirroring`, whose
   result depends on the heap layout (run record "Build: mirroring in a fixed
-  order"); two builds from empty folders equal file by file on the
-  eligibility partition and on the slice up to global route
+  order"); two builds from empty folders (next2 and b2) equal file by file
+  on both partitions up to GDS and views
 - the slice's inside clock spread: 33.7 ps at sign-off against 40 ps, and
   the partition types' mean insertion 1.2 ps apart
 - the partition pins (245.7 to 247.2 ps) and sinks (458.0 to 500.6 ps)
@@ -141,8 +141,8 @@ Open:
   lift, the calibrated tree stage and the ECO's centring of every tap by
   Vt. The registers below one tap (`clock_tap_middle`) spread over 39 ps,
   and the budget asks for the window at the tree stage, before any trim.
-- Two clean builds of one commit equal up to GDS on every level: only the
-  eligibility partition, and the slice up to global route, were compared.
+- Two clean builds of one commit equal up to GDS on every level: both
+  partitions compare equal (next2 and b2), the top not yet.
 - Eligibility survivors 5, 95, 99 and 104 of the default mutant draw change
   no output that a bench within the specification can see; the reasons are
   in the bench run record. Two mutants of the draw with seed 2 stand for
