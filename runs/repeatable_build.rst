@@ -141,4 +141,9 @@ gave the same lines in both::
 So two builds from empty folders, of commits that change nothing the
 partitions are built from, agree on both partitions up to GDS and views,
 and the partitions' committed views are those that a clean build gives.
-The top of b2 had not finished when this record was written.
+b2's top was stopped in its detailed route, to leave memory to the
+release build beside it. Up to there it equals next2's top file by file:
+the synthesized netlist, the detailed placement, the tree stage and the
+global-route repair (``1_synth.v``, ``3_3_detail_place.odb``,
+``4_2_cts_repair.odb``, ``5_2_repair.odb``). The top's detailed route, ECO
+stage and GDS of two clean builds have not been compared.

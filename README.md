@@ -142,7 +142,8 @@ Open:
   Vt. The registers below one tap (`clock_tap_middle`) spread over 39 ps,
   and the budget asks for the window at the tree stage, before any trim.
 - Two clean builds of one commit equal up to GDS on every level: both
-  partitions compare equal (next2 and b2), the top not yet.
+  partitions compare equal (next2 and b2), and the top up to its
+  global-route repair; the top's detailed route and GDS not yet.
 - Eligibility survivors 5, 95, 99 and 104 of the default mutant draw change
   no output that a bench within the specification can see; the reasons are
   in the bench run record. Two mutants of the draw with seed 2 stand for
