@@ -110,7 +110,29 @@ so_top_14, own_10, flat_15 and the clock report ran on the top built by
 the flow of 2084e7b (trim_eco_3). The partitions' layouts have not changed
 since their runs at 7c276d8 and 20c4c90.
 
-5 Not checked
+5 Release 1.2 candidate
+=======================
+
+Release 1.2 is to be declared only on a clean-checkout ``make signoff``
+of its own commit whose whole output, own checks included, ends in PASS,
+followed by ``make release``. The hand-off views of the next layouts were
+committed at fbf5684, but the top's whole run on those layouts (so_top_17)
+failed the record check against the figures of release 1.1, so
+``runs/signoff.csv`` was written again from the next layouts' whole runs
+at 360acea, which is the candidate. Nothing that a level is built from
+changed between the two commits.
+
+A clean checkout of 360acea into an empty folder (run r1, ``make -j2
+signoff SIGNOFF_JOBS=12``, thread counts 6 and 8) had the eligibility
+partition in its ECO stage and the slice in its detailed route when this
+record was written, and was stopped there. The stamps keep every finished
+stage by content, so the same command on a checkout of 360acea resumes it. An
+earlier clean build of fbf5684 (run b1) was stopped by the kernel for want
+of memory in the slice's detailed route, with a second build (b2) and a
+top sign-off run beside it, so at most one slice route may run beside
+other large jobs.
+
+6 Not checked
 =============
 
 * No clean build of 2084e7b, the flow of release 1.1, has been run.

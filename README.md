@@ -21,8 +21,11 @@ command gives SIGNOFF PASS on all three levels, in whole runs and with the
 release bars, and the project's own checks passed on every item of that
 release. Release 1.2 is not declared. The next layouts (build `next3`)
 meet every clock budget but the top registers' window in the project's own
-checks, which stays open after four attempts, and their clean-checkout
-build is not finished (below). The views under `handoff/` are those of
+checks, which stays open after four attempts. The candidate for release
+1.2 is commit 360acea. Its clean-checkout build (run r1) had the
+eligibility partition in its ECO stage and the slice in its detailed route
+when these figures were written, and its sign-off runs and `make release`
+have not run (below). The views under `handoff/` are those of
 the next layouts; release 1.1's are at commit 86262a9. How releases 1.0
 and 1.1 were built, and at which commit each run ran, is set out in the
 run record "Release provenance: builds, runs and commits".
@@ -133,8 +136,9 @@ Closed:
 
 Open:
 
-- Release 1.2: `make signoff` from a clean checkout of the release commit,
-  twice and equal file by file.
+- Release 1.2: `make signoff` and `make release` from a clean checkout of
+  the candidate 360acea (run r1, not finished), and a second clean build of
+  it to compare file by file.
 - The top's own registers (`clock_top_registers`): 446.4 to 499.6 ps on
   next3 and 443.8 to 497.6 ps in release 1.1, from the clock edge, against
   467 to 487 ps. Four attempts missed: the ECO tap lift, the gate tap
