@@ -88,7 +88,7 @@ group of next3.
 
 | Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top (next3) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | timing group passes, setup +2.7 ps, hold +6.3 ps (`next3_timing`); next2 whole run SIGNOFF PASS (`so_top_16`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | whole run `so_top_17`: 30 checks pass, record fails against release 1.1's figures; `so_top_18` with the table rewritten: 27 checks pass, stopped in drc |
 | Setup, slow | +10.7 ps | +3.5 ps | +2.3 ps (final report); flat +2.7 ps |
 | Hold, fast | +4.2 ps | +5.8 ps | +11.7 ps (final report); flat +4.2 ps |
 | Clock spread inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps | |
