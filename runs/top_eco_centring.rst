@@ -148,7 +148,7 @@ tolerance of 22.2 ps. The table is therefore written again from the whole
 runs of the next layouts (so_slice_13, so_elig_19, so_top_17) by
 ``scripts/signoff_figures.py``. The whole run again on next3 with that
 table (so_top_18) passed 27 checks, with frozen and antenna not
-applicable, and was stopped in its drc check with 134 of 190 windows done,
+applicable, and was stopped in its drc check with 137 of 190 windows done,
 before drc, levels, goals and record had given a verdict.
 
 A clean checkout of fbf5684, the commit of next3's views, was built into
