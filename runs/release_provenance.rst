@@ -123,9 +123,9 @@ at 360acea, which is the candidate. Nothing that a level is built from
 changed between the two commits.
 
 A clean checkout of 360acea into an empty folder (run r1, ``make -j2
-signoff SIGNOFF_JOBS=12``, thread counts 6 and 8) had the eligibility
-partition in its ECO stage and the slice in its detailed route when this
-record was written, and was stopped there. The stamps keep every finished
+signoff SIGNOFF_JOBS=12``, thread counts 6 and 8) was stopped with the
+eligibility partition built through its views and the slice in its
+detailed route. The stamps keep every finished
 stage by content, so the same command on a checkout of 360acea resumes it. An
 earlier clean build of fbf5684 (run b1) was stopped by the kernel for want
 of memory in the slice's detailed route, with a second build (b2) and a

@@ -222,5 +222,5 @@ grt_probe,ats_top,probe on next2: tree-stage global route against a new and the 
 b1,all,clean checkout of fbf5684 into an empty folder (make -j2 signoff): the slice's detailed route was killed by the kernel for want of memory (two slice routes of 13 GB and a top sign-off run side by side); ats_elig built through its ECO stage,,,,,,,,release_provenance.rst
 so_top_17,ats_top,signoff (next3): SIGNOFF FAIL on record alone (setup +2.7 ps against the recorded +27.5 ps of release 1.1); 30 checks pass,0.0027,,0.0063,0,0,1862.3,,top_eco_centring.rst
 b2,all,clean checkout of fbf5684 into an empty folder (partitions then the top): ats_slice and ats_elig equal to next2 file by file up to GDS and views; the top equal up to 5_2_repair; stopped in the top's detailed route,,,,,,,,repeatable_build.rst
-r1,all,clean checkout of 360acea into an empty folder (make -j2 signoff): stopped with ats_elig in its ECO stage and the slice in its detailed route,,,,,,,,release_provenance.rst
+r1,all,clean checkout of 360acea into an empty folder (make -j2 signoff): stopped with ats_elig built through its views and the slice in its detailed route,,,,,,,,release_provenance.rst
 so_top_18,ats_top,signoff (next3) with runs/signoff.csv rewritten: 27 checks passed and 2 not applicable; stopped in drc (137 of 190 windows) before drc; levels; goals and record had run,,,,,,,,top_eco_centring.rst

@@ -22,10 +22,10 @@ release bars, and the project's own checks passed on every item of that
 release. Release 1.2 is not declared. The next layouts (build `next3`)
 meet every clock budget but the top registers' window in the project's own
 checks, which stays open after four attempts. The candidate for release
-1.2 is commit 360acea. Its clean-checkout build (run r1) had the
-eligibility partition in its ECO stage and the slice in its detailed route
-when these figures were written, and its sign-off runs and `make release`
-have not run (below). The views under `handoff/` are those of
+1.2 is commit 360acea. Its clean-checkout build (run r1) was stopped with
+the eligibility partition built through its views and the slice in its
+detailed route, and its sign-off runs and `make release` have not run
+(below). The views under `handoff/` are those of
 the next layouts; release 1.1's are at commit 86262a9. How releases 1.0
 and 1.1 were built, and at which commit each run ran, is set out in the
 run record "Release provenance: builds, runs and commits".
