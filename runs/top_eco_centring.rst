@@ -164,6 +164,21 @@ began, in the slice's detailed route. ``scripts/compare_builds.py`` finds
 its eligibility partition equal to next2 file by file up to GDS and views,
 and its slice up to global route.
 
+Verdict lines of own_13 and so_top_17::
+
+    clock: OPEN budget top registers 446.4 to 499.6 ps (signoff/pending: clock_top_registers)
+    own-checks: OPEN (every miss is listed in signoff/pending)
+    FAIL  record       20 of 21 items passed, 0 s
+    SIGNOFF FAIL ats_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+
+.. figure:: ../doc/images/ats_top_next3_routed.png
+   :alt: routed top of build next3
+
+   The routed top of build next3 (stage ``6_image`` at 62934e4), reduced
+   as ``make readme-image README_IMAGE=doc/images/ats_top_next3_routed.png``
+   does. The ECO stage changed only cell masters, so it shows next2's
+   placement and wires.
+
 4 Tree stage: where its aims go wrong
 =====================================
 

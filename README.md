@@ -84,7 +84,10 @@ partition pins as the clock report reads them and centres the top's
 register taps by Vt (run record "Top: ECO trims in the clock report's
 frame (next3)"). The clock figures come from the clock report of run
 62934e4, the sign-off figures from the whole runs of next2 and the timing
-group of next3.
+group of next3. The own checks own_13, the clock report and next3_timing
+ran at 62934e4, so_top_17 at a4dfd25 and so_top_18 at 360acea, on the
+same databases; so_slice_13 and so_elig_19 are next2's runs of the same
+partitions. The routed picture of next3 is in that run record.
 
 | Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top (next3) |
 |---|---|---|---|
