@@ -15,10 +15,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set top_clock_delay 245
 set_clock_latency -source $top_clock_delay [get_clocks clk]
 
-# ------------------------------------------------------------------ mode
-# scan_en is static within a mode: 0 in func, 1 in shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-
 # ------------------------------------------------------------------ boundary drive and load
 # Sessions that write timing views set boundary_drive to 0, so that the
 # driving cell stays out of every arc of the model. The clock tree is built
@@ -50,6 +46,14 @@ set_input_delay  {*}$outside -max $outside_max $data_inputs
 set_input_delay  {*}$outside -min $input_min   $data_inputs
 set_output_delay {*}$outside -max $outside_max [all_outputs]
 set_output_delay {*}$outside -min $output_min  [all_outputs]
+
+# ------------------------------------------------------------------ mode
+# scan_en is static within a mode: 0 in func, 1 in shift. It is set after
+# the budgets' reference is taken: OpenSTA passes no clock edge through a
+# clock gate whose test enable is held at 1, so in shift the mean would
+# leave out every register behind an ats_clock_gate. Both modes thus count
+# from the mean over all of the partition's registers.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # ------------------------------------------------------------------ derates
 set_timing_derate -early 0.95 -cell_delay
