@@ -150,9 +150,9 @@ SIGNOFF PASS again (so_slice_12, so_elig_18, so_top_15).
        2,592 um2 of the 2,990 um2 that 0.13 um2 a cell allowed, so the
        slice would have run near 62%.
      - medium
-     - The slice is sized from its flop count at 136 x 94 um, u_elig at
-       78 x 188 um and the top at about 396 x 198 um, all derived again
-       after the first synthesis (section 5.1).
+     - The slice, u_elig and the top are sized from the flop count and
+       derived again from the routed areas: 149.904 x 99.36, 74.304 x
+       198.18 and 420.12 x 210.06 um (section 5.1).
      - first synthesis counts (synth_1), and the utilization item of the target
        check (``make target-check``) on each routed partition
      - passes. 53.7% for the slice and 51.3% for u_elig (own_10). The die

@@ -341,6 +341,8 @@ release            never before ``tod`` reaches E_ns, and at the earliest 4 edge
 All 32 bits are sampled at one edge, so a time source in another clock domain
 must be brought into the ``clk`` domain as whole values before the pin. The
 block does not check how ``tod`` moves.
+``tod`` may also step back, as long as the bounds above hold for every
+value. A step back delays the frames that are not yet copied for release.
 
 8 Hand-off views
 ================

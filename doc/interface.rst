@@ -58,7 +58,8 @@ Bits       Field       Meaning
 71:62      scheduler   scheduler instance, 0 to 1,023
 61:60      port        egress port, 0 to 3
 59:46      length      frame length in bytes
-45:32      handle      frame handle, returned on ``rel`` or ``dsc``
+45:32      handle      frame handle, returned on ``rel`` or ``dsc``;
+                       any value, also one already in flight
 31:0       arrival     arrival time in ns
 =========  ==========  ===========================================
 
@@ -83,7 +84,9 @@ one credit on each word. The block returns one credit with each cycle in
 which ``ing_credit`` is 1, and the sender may spend it from the next cycle
 on.
 
-While ``rst_n`` is 0 the sender holds no credits and ``ing_credit`` is 0.
+While ``rst_n`` is 0 the sender holds no credits and ignores ``ing_credit``,
+which is 0 from the second cycle after ``rst_n`` is first sampled as 0
+(section 5).
 In the 16 cycles that start with the second cycle after the first cycle in
 which ``rst_n`` is sampled as 1, ``ing_credit`` is 1, and the sender then
 holds all 16 credits. Afterwards the block returns one credit for each word
@@ -206,8 +209,11 @@ frames are then released in arrival order.
 
 Maintenance slots keep stored times within range of local time. Each slot
 visits the next of the 1,152 state words (BUCKET 0 to 1,023, then
-GROUP_TIME 0 to 127, then again from BUCKET 0). Reset sets the pointer to BUCKET 0. A time older than local time
-minus 2^30 ns, by signed difference, is raised to that value with a zero
+GROUP_TIME 0 to 127, then again from BUCKET 0). Reset sets the pointer to
+BUCKET 0, which the maintenance slot in cycle r + 3 (section 5), the first
+slot after reset, visits. A time older than local time minus 2^30 ns, with
+local time the ``tod`` sampled at the edge that ends cycle s + 1 for the
+slot of cycle s, by signed difference, is raised to that value with a zero
 fraction. The specification requires every burst duration and residence limit
 to stay below 2^29 ns, every frame to be taken on ``rel`` less than 2^29 ns
 after its E_ns, and every arrival time to lie within 2^29 ns of local time
@@ -232,7 +238,8 @@ returns 0. A register read is served in its issue slot, which is the third
 cycle after its word is on ``ing_data`` when the FIFO is empty (cycle s).
 DROPPED then counts the words dropped at the pins up to cycle s - 2,
 DISCARDS the cycles with ``dsc_valid`` = 1 up to cycle s - 1, and OCCUPANCY
-gives the slice's count in cycle s.
+gives the slice's count in cycle s, which takes in the root slots up to
+cycle s - 1.
 
 3.6 Requests that meet
 ----------------------
@@ -347,7 +354,8 @@ are held in the heap. An entry whose insert reaches the slice while an
 earlier-inserted due root is being copied for release may leave after that
 root, even when its own time is smaller.
 
-A slice's root takes one operation every two cycles. When an insert and the
+A slice's root takes one operation every two cycles, in cycles r + 3, r + 5
+and so on after a reset (section 5). When an insert and the
 removal of a copied root are both ready for one root slot, they are done as
 one replace: the copied root leaves, the new entry sifts down, and OCCUPANCY
 does not change. The slice then pulses ``ins_pop`` and ``taken`` in the same
@@ -402,13 +410,14 @@ apart on the port.
 each partition registers it once more, so the partitions leave reset one
 cycle after the top. The minimum reset length is 4 cycles of ``clk`` with
 ``rst_n`` sampled at 0, which clears the two register stages and every
-pipeline valid bit behind them.
+pipeline valid bit behind them. In this document, r is the first cycle in
+which ``rst_n`` is sampled as 1 after a reset.
 
 From the second cycle after ``rst_n`` is first sampled as 0, until the
 first cycle after reset ends, every output valid bit and ``ing_credit`` is
 0, and the block accepts no link word. In the first two cycles of reset the
-output registers still show what they held, and a frame on ``relN_`` may be
-taken then. Reset clears the
+outputs still run: a frame, discard, response or credit shown then is real,
+and a frame on ``relN_`` may be taken then. Reset clears the
 ingress FIFO, the credit counts, the eligibility pipeline, every slice's
 heap, insert FIFO and release register, the output units and the counters.
 Frames held in a slice or an output unit are lost without a release or a

@@ -400,23 +400,24 @@ by the project's own check, and the eligibility partition 51.3%. The top
 places u_elig with an 11.712 um south channel, and its east region is
 10.200 um wide.
 
-The top outline is a 2:1 rectangle of about 396 x 198 um. Its width is the sum
-of the strips below, from west to east, and its height is half the width.
+The delivered top outline is a 2:1 rectangle of 420.12 x 210.06 um. Its
+width is the sum of the strips below, from west to east, and its height is
+half the width.
 
-=================  =====  ====================================================
-Strip              um     Contents
-=================  =====  ====================================================
-west region        12     link port registers, ingress FIFO, decoder, issue
-u_elig             78     eligibility partition (188 um high) above the south
-                          channel
-channel            12     meets u_elig's east edge at the spine's west end
-west slice column  136    u_slice0 north of the spine, u_slice2 south
-channel            12     clock and time entry at its north end
-east slice column  136    u_slice1 north of the spine, u_slice3 south
-east region        10     output units
-=================  =====  ====================================================
+=================  =======  ====================================================
+Strip              um       Contents
+=================  =======  ====================================================
+west region        12.000   link port registers, ingress FIFO, decoder, issue
+u_elig             74.304   eligibility partition (198.18 um high) above the
+                            south channel
+channel            11.904   meets u_elig's east edge at the spine's west end
+west slice column  149.904  u_slice0 north of the spine, u_slice2 south
+channel            11.904   clock and time entry at its north end
+east slice column  149.904  u_slice1 north of the spine, u_slice3 south
+east region        10.200   output units
+=================  =======  ====================================================
 
-The height left beside two slices forms the spine, about 10 um, which carries
+The height left beside two slices forms the spine, 11.34 um, which carries
 the insert broadcast, time, releases, credits and status. The height left
 under u_elig forms the south channel. Slices 2 and 3 are mirrored about the X
 axis. Over a partition the top has only M7, which runs north to south, so the
@@ -591,7 +592,8 @@ analysis takes as feed points. Partitions route signals on M1 to M6 and the top
 on M1 to M7.
 
 Static IR drop is shared out between the levels because their drops add. Each
-partition is held to 1% of the supply (6.3 mV) and the top to 2% (12.6 mV),
+partition is held to 1% of the supply and the top to 2% (7.0 mV and 14.0 mV
+of the 0.70 V at which static drop is analysed),
 with each SRAM counted at 1.5 mW (12 mW in a slice, 19.5 mW in the eligibility
 partition).
 
