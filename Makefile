@@ -159,6 +159,20 @@ ci-flow: synth-slice synth-elig global-place-slice
 	  > $(BUILD)/ats_slice/logs/floorplan_check.log 2>&1; status=$$?; \
 	  grep -h "^floorplan:" $(BUILD)/ats_slice/logs/floorplan_check.log; exit $$status
 
+# ------------------------------------------------------------------ budget reference probe
+# The port budgets' reference pin and the mean clock arrival of a routed
+# partition, in both modes at both corners (scripts/budget_reference.tcl).
+# SDC_DIR names another folder of constraints to compare.
+SDC_DIR ?= constraints
+.PHONY: budget-reference-slice budget-reference-elig
+budget-reference-slice budget-reference-elig: budget-reference-%:
+	@level=ats_$*; for mode in func shift; do for corner in slow fast; do \
+	  $(if $(filter slice,$*),$(ats_slice_ENV),$(ats_elig_ENV)) CORNER=$$corner MODE=$$mode SDC_DIR=$(SDC_DIR) \
+	    $(OPENROAD) -no_init -exit scripts/budget_reference.tcl > $(BUILD)/$$level/logs/budget_reference_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$$level/logs/budget_reference_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^reference:" $(BUILD)/$$level/logs/budget_reference_$${mode}_$$corner.log; \
+	done; done
+
 .PHONY: clean-slice clean-elig
 clean-slice:
 	rm -rf $(BUILD)/ats_slice
