@@ -249,7 +249,14 @@ surroundings of the ports. The SDCs serve timing of the block's netlist and SPEF
 place, in both modes. The project's own SDCs take the reference pin of
 their port delays from the procedure ``at_mean_arrival`` of the sign-off
 installation, so they read only where that is installed. The hand-off
-SDCs (section 8) name that pin and stand alone. A session that writes
+SDCs (section 8) name that pin and stand alone. In both modes it is the
+register nearest the mean arrival over all of the level's registers, and
+in both partitions it lies behind a clock gate. OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1, so a session
+that reads a shift SDC with ``scan_en`` held leaves such a register, and
+every port budget counted from it, unclocked. Such a session frees
+``scan_en`` (``unset_case_analysis``) and gives it the scan ports' budget,
+as the top's own shift sessions do. A session that writes
 timing models sets ``boundary_drive`` to 0 and
 ``::clock_tree_built`` to 1 before it reads the SDC, as
 ``flow/ats_top/views.tcl`` does.
