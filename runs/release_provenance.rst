@@ -132,6 +132,12 @@ of memory in the slice's detailed route, with a second build (b2) and a
 top sign-off run beside it, so at most one slice route may run beside
 other large jobs.
 
+Commit b9dc7e4 then changed the partitions' constraints, so 360acea is no
+longer a candidate, and r1 was not resumed. Build i26, a clean checkout of
+b9dc7e4 into an empty folder, built every level again (run record
+"Partition budgets: one reference in both modes (i26)"); ``make release``
+has not run on it.
+
 6 Not checked
 =============
 

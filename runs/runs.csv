@@ -224,3 +224,14 @@ so_top_17,ats_top,signoff (next3): SIGNOFF FAIL on record alone (setup +2.7 ps a
 b2,all,clean checkout of fbf5684 into an empty folder (partitions then the top): ats_slice and ats_elig equal to next2 file by file up to GDS and views; the top equal up to 5_2_repair; stopped in the top's detailed route,,,,,,,,repeatable_build.rst
 r1,all,clean checkout of 360acea into an empty folder (make -j2 signoff): stopped with ats_elig built through its views and the slice in its detailed route,,,,,,,,release_provenance.rst
 so_top_18,ats_top,signoff (next3) with runs/signoff.csv rewritten: 27 checks passed and 2 not applicable; stopped in drc (137 of 190 windows) before drc; levels; goals and record had run,,,,,,,,top_eco_centring.rst
+i26,all,clean checkout of b9dc7e4 into an empty folder (partition constraints take the budgets' reference before scan_en's case analysis): partitions in 60 minutes and the top in 65; every view equal to next2's partitions and next3's top but for the header and the partitions' shift SDCs,,,,,,,,budget_reference.rst
+ref_probe,all,probe make budget-reference-slice and -elig on i26 with the constraints of 8f26897 and of b9dc7e4: shift reference 11.3 ps (slice) and 4.2 ps (eligibility) early at the slow corner before; the func register after,,,,,,,,budget_reference.rst
+ref_before_slice,ats_slice,signoff --only timing (i26) with the constraints of 8f26897: every item as in ref_after_slice,0.0107,,0.0042,,,,,budget_reference.rst
+ref_after_slice,ats_slice,signoff --only timing (i26) at b9dc7e4,0.0107,,0.0042,,,,,budget_reference.rst
+ref_before_elig,ats_elig,signoff --only timing (i26) with the constraints of 8f26897: every item as in ref_after_elig,0.0035,,0.0058,,,,,budget_reference.rst
+ref_after_elig,ats_elig,signoff --only timing (i26) at b9dc7e4,0.0035,,0.0058,,,,,budget_reference.rst
+so_slice_14,ats_slice,signoff (i26) at 7ee3a12: SIGNOFF PASS,0.0107,,0.0042,0,0,5215.7,,budget_reference.rst
+so_elig_20,ats_elig,signoff (i26) at 7ee3a12: SIGNOFF PASS,0.0035,,0.0058,0,0,2064.2,,budget_reference.rst
+so_top_19,ats_top,signoff (i26) at 138b45a: SIGNOFF PASS,0.0027,,0.0063,0,0,1862.3,,budget_reference.rst
+own_14,all,own checks of i26 at b9dc7e4: scan; flat timing and partition budgets; clock report; targets; four-state pass; top registers 446.4 to 499.6 ps open (pending),,,,,,,,budget_reference.rst
+flat_19,all,own flat timing of i26 (slack met in func and shift; every partition budget met),0.0027,,0.0042,,,,,budget_reference.rst

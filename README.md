@@ -19,16 +19,21 @@ the spine and the channels.
 **Status: release 1.1, signed off at commit 86262a9.** The sign-off
 command gives SIGNOFF PASS on all three levels, in whole runs and with the
 release bars, and the project's own checks passed on every item of that
-release. Release 1.2 is not declared. The next layouts (build `next3`)
-meet every clock budget but the top registers' window in the project's own
-checks, which stays open after four attempts. The candidate for release
-1.2 is commit 360acea. Its clean-checkout build (run r1) was stopped with
-the eligibility partition built through its views and the slice in its
-detailed route, and its sign-off runs and `make release` have not run
-(below). The views under `handoff/` are those of
-the next layouts; release 1.1's are at commit 86262a9. How releases 1.0
-and 1.1 were built, and at which commit each run ran, is set out in the
-run record "Release provenance: builds, runs and commits".
+release. Release 1.2 is not declared, and `make release` has not run on
+the next layouts. The next layouts were built again as build `i26`, a
+clean checkout of commit b9dc7e4 built into an empty folder, whose
+partition constraints count the port budgets from the mean over all
+registers in mode shift as in func. All three levels give SIGNOFF PASS
+in whole runs (`so_slice_14`, `so_elig_20`, `so_top_19`), and the
+project's own checks (`own_14`) meet every clock budget but the top
+registers' window, which stays open after four attempts. The views under `handoff/` are
+those of build i26 (commit 138b45a). Release 1.1's are at commit
+86262a9; its partitions' shift SDCs count the port budgets from an
+ungated register before that mean, by 0.5 to 11.3 ps on the next
+layouts (run record "Partition budgets: one reference in both modes
+(i26)"). How releases 1.0 and 1.1 were built, and at which commit each
+run ran, is set out in the run record "Release provenance: builds, runs
+and commits".
 
 ## Targets and results
 
@@ -41,9 +46,10 @@ runs `so_slice_11` and `so_elig_17` (release bars `rel_slice_2`,
 project's own checks on all three routed levels (`own_10`, with flat
 timing `flat_15` and the clock report of run 22ea386). Records are in
 `runs/`. The sign-off figures that the command's record check compares, in
-`runs/signoff.csv`, are now those of the next layouts' whole runs
+`runs/signoff.csv`, are those of the next layouts' whole runs
 (`so_slice_13`, `so_elig_19`, `so_top_17`), written by
-`scripts/signoff_figures.py`. Timing is at the slow
+`scripts/signoff_figures.py`; the whole runs of build i26 gave the same
+figures. Timing is at the slow
 corner with the 5% derates (10% on the typical-only SRAM views) and 35 ps
 of setup uncertainty, unless marked fast. Figures that pass through an
 SRAM or partition view are estimates.
@@ -72,39 +78,47 @@ SRAM or partition view are estimates.
 | Mutants, coverage | 85% and 70%; 90% | slice 28 of 30 and 20 of 20, eligibility 26 of 30 and 17 of 20, top 30 of 30 and 20 of 20; 100% lines and branches | so_slice_11, so_elig_17, so_top_14 |
 | Size | about 121,000 cells, 45 macros | about 119,000 cells after synthesis, 45 macros | synth_1, sorter_levels_trial |
 
-## Next layouts
+## Next layouts (build i26)
 
 Build `next2` built the partitions from a clean clone of commit 50831b3 and
 the top at 4a0a5ce. Cells are mirrored in a fixed order, the partitions
 trim their routed clock branches by Vt swaps in the ECO stage, and the
 top's tree stage aims on global-route arrivals corrected by the last routed
 top (run record "Clock tree: branch trims and a calibrated aim"). Build
-`next3` takes next2's routed top through a new ECO stage, which trims the
+`next3` took next2's routed top through a new ECO stage, which trims the
 partition pins as the clock report reads them and centres the top's
 register taps by Vt (run record "Top: ECO trims in the clock report's
-frame (next3)"). The clock figures come from the clock report of run
-62934e4, the sign-off figures from the whole runs of next2 and the timing
-group of next3. The own checks own_13, the clock report and next3_timing
-ran at 62934e4, so_top_17 at a4dfd25 and so_top_18 at 360acea, on the
-same databases; so_slice_13 and so_elig_19 are next2's runs of the same
-partitions. The routed picture of next3 is in that run record.
+frame (next3)").
 
-| Figure | Slice (`so_slice_13`) | Eligibility (`so_elig_19`) | Top (next3) |
+Build `i26` built every level again from a clean clone of commit b9dc7e4
+into an empty folder, in 2 hours 10 minutes at 15 cores (run record
+"Partition budgets: one reference in both modes (i26)"). Its partitions'
+LEF, Liberty views and func SDCs, and every view of its top and every
+figure of its clock report, equal those of next2's partitions and of
+next3's top but for the run and commit they name; only the partitions'
+shift SDCs changed, with their reference. The figures below come from
+build i26: the whole runs `so_slice_14` and `so_elig_20` at 7ee3a12 and
+`so_top_19` at 138b45a, the own checks `own_14` and the clock report at
+b9dc7e4, and the top's final report. The routed picture of the same top
+is in the run record of next3.
+
+| Figure | Slice (`so_slice_14`) | Eligibility (`so_elig_20`) | Top (`so_top_19`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | whole run `so_top_17`: 30 checks pass, record fails against release 1.1's figures; `so_top_18` with the table rewritten: 27 checks pass, stopped in drc |
-| Setup, slow | +10.7 ps | +3.5 ps | +2.3 ps (final report); flat +2.7 ps |
-| Hold, fast | +4.2 ps | +5.8 ps | +11.7 ps (final report); flat +4.2 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, slow | +10.7 ps | +3.5 ps | +2.7 ps; final report +2.3 ps; flat +2.7 ps |
+| Hold, fast | +4.2 ps | +5.8 ps | +9.9 ps (+6.3 ps slow); final report +11.7 ps; flat +4.2 ps |
 | Clock spread inside (40 ps) | 33.7 ps (53.6 ps in release 1.1) | 25.2 ps | |
 | Partition pins (240 to 250 ps) | 245.7 to 247.2 ps | 246.6 ps | met |
 | Partition sinks (452 to 502 ps) | 458.0 to 500.6 ps | 462.3 to 496.8 ps | met |
 | Top registers (467 to 487 ps) | | | 446.4 to 499.6 ps, missed |
 | Insertion, flat skew | | | 523.4 ps derated; 59.7 ps slow, 57.6 ps fast |
-| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | next2: 30 of 30, 20 of 20 |
+| Mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | 30 of 30, 20 of 20 |
 
-The own checks on next3 (own_13) pass scan shift on all 93 chains, flat
-timing with every partition budget, the clock report's budgets but the top
-registers, the targets and the four-state reset check, and end OPEN on
-that one budget, which `signoff/pending` lists.
+The own checks on i26 (own_14) pass scan shift on all 93 chains, flat
+timing in both modes at both corners with every partition budget, the
+clock report's budgets but the top registers, the targets and the
+four-state reset check, and end OPEN on that one budget, which
+`signoff/pending` lists.
 
 ## Closed and open
 
@@ -122,14 +136,17 @@ Closed:
 - synthesis to GDS of every level from a clean checkout, with an equivalence
   gate before every detailed route and an ECO stage after it
 - SIGNOFF PASS on all three levels of release 1.1, and in whole runs on
-  all three levels of the next layouts
+  all three levels of build i26
 - timing models that give the block's insertion as their clock tree paths,
   checked against the clock report by `make handoff` (run record "Hand-off
   views: clock tree paths of the block")
 - cell mirroring in a fixed order in place of `optimize_mirroring`, whose
   result depends on the heap layout (run record "Build: mirroring in a fixed
   order"); two builds from empty folders (next2 and b2) equal file by file
-  on both partitions up to GDS and views
+  on both partitions up to GDS and views, and a third (i26) equal to
+  next2's partitions and next3's top in every view and in the clock report
+- the partitions' port budgets counted from the mean over all of their
+  registers in both modes, and their hand-off shift SDCs written so
 - the slice's inside clock spread: 33.7 ps at sign-off against 40 ps, and
   the partition types' mean insertion 1.2 ps apart
 - the partition pins (245.7 to 247.2 ps) and sinks (458.0 to 500.6 ps)
@@ -139,9 +156,7 @@ Closed:
 
 Open:
 
-- Release 1.2: `make signoff` and `make release` from a clean checkout of
-  the candidate 360acea (run r1, not finished), and a second clean build of
-  it to compare file by file.
+- Release 1.2: not declared; `make release` has not run on build i26.
 - The top's own registers (`clock_top_registers`): 446.4 to 499.6 ps on
   next3 and 443.8 to 497.6 ps in release 1.1, from the clock edge, against
   467 to 487 ps. Four attempts missed: the ECO tap lift, the gate tap
@@ -150,7 +165,14 @@ Open:
   and the budget asks for the window at the tree stage, before any trim.
 - Two clean builds of one commit equal up to GDS on every level: both
   partitions compare equal (next2 and b2), and the top up to its
-  global-route repair; the top's detailed route and GDS not yet.
+  global-route repair. Build i26 equals the next layouts in every view,
+  but the top's detailed route and GDS of two clean builds have not been
+  compared file by file.
+- A shift SDC of either partition, read in OpenSTA with `scan_en` held at
+  1 as it says, times none of the port budgets, because the register they
+  count from lies behind a clock gate; the integration notes, section 4.2,
+  say to free `scan_en` there. The sign-off command times the gated
+  registers in shift itself.
 - Eligibility survivors 5, 95, 99 and 104 of the default mutant draw change
   no output that a bench within the specification can see; the reasons are
   in the bench run record. Two mutants of the draw with seed 2 stand for
@@ -216,6 +238,6 @@ a level whose layout changed gets its views committed again (`make
 clock-report handoff-commit`, then a commit) before its sign-off run.
 `make readme-image` and `make partition-images` reduce the routed pictures
 of the top and the partitions into `doc/images/`. A clean build took 3
-hours 42 minutes at 15 cores; a whole run takes 25 to 100 minutes, by
+hours 42 minutes at 15 cores (build i26: 2 hours 10 minutes); a whole run takes 25 to 100 minutes, by
 level and jobs (the top's drc alone took 84 minutes at 5 jobs in
 `so_top_13`).
