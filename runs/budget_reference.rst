@@ -39,7 +39,14 @@ the layouts are next2's. The top's LEF, Liberty views and SDCs equal
 those committed from build next3 (next2's routed top through the ECO
 stage of 62934e4) but for the header, and so does every figure of the
 clock report but the run named. GDS files were not compared, since no
-earlier build's files were on this machine.
+earlier build's files were on this machine. The routed picture of the i26 top,
+reduced as ``make readme-image`` does, equals the committed picture of
+next3 pixel for pixel (``magick compare -metric AE`` gives 0), so that
+picture stands for i26:
+
+.. figure:: ../doc/images/ats_top_next3_routed.png
+
+   Routed top of next3, equal pixel for pixel to that of i26.
 
 2 Reference pin and mean arrival
 ================================
@@ -71,6 +78,18 @@ ats_elig   shift  slow    after: the func register                              
 ats_elig   shift  fast    before ``tod_q[18]``                                      384.1    384.6 (384.2)
 ats_elig   shift  fast    after: the func register                                  384.6
 =========  =====  ======  ========================================================  =======  ===================
+
+Excerpt of the probe's output at the slow corner in shift, before and
+after:
+
+::
+
+  reference: ats_slice shift slow pin u_heap.g_level[6].g_sram.u_mem.g_side.u_side.select[13]$_DFF_P_/CLK
+  reference: ats_slice shift slow pin arrival 514.7 ps, mean 514.7 ps over 139 registers (scan_en held), 526.0 ps over 7589 (scan_en free)
+  reference: ats_slice shift slow pin u_fifo.g_entry[4].data[42]$_DFF_P_/CLK
+  reference: ats_slice shift slow pin arrival 526.0 ps, mean 514.7 ps over 139 registers (scan_en held), 526.0 ps over 7589 (scan_en free)
+  reference: ats_slice shift slow boundary (scan_en held) inputs hold none setup none, outputs hold none setup none
+  reference: ats_slice shift slow boundary (scan_en free) inputs hold 8.6 ps setup 3583.9 ps, outputs hold 62.0 ps setup 3759.0 ps
 
 In shift the reference lay 11.3 ps (slow) and 5.5 ps (fast) early in the
 slice, and 4.2 ps and 0.5 ps early in the eligibility partition. The func
